@@ -1,0 +1,587 @@
+Ovada-ALPG interface
+====================
+
+Ovada-ALPG is seen from outside through its 69 signal pins. A tester programs it through the
+serial register ring, starts a pattern, and the chip then sends one vector per core cycle on the
+pattern pins and compares the data returned on ``rtn_data`` against what it expected. This
+document gives everything that can be observed at the pins and in the registers, in enough
+detail to verify the chip from it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - own
+     - Core clock, 100 MHz. In scan shift the tester drives it at 100 MHz as well.
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core reset, active low.
+   * - ``clk_rx``
+     - in
+     - own
+     - Receive clock from the pin electronics, 100 MHz, any phase to ``clk_core``.
+   * - ``rst_rx_n``
+     - in
+     - async
+     - Receive-side reset, active low.
+   * - ``ring_clk``
+     - in
+     - own
+     - Register ring clock, 20 MHz, asynchronous.
+   * - ``rst_ring_n``
+     - in
+     - async
+     - Ring reset, active low.
+   * - ``ring_sdi``, ``ring_load``
+     - in
+     - ``ring_clk``
+     - Ring serial data in and frame load.
+   * - ``ring_sdo``
+     - out
+     - ``ring_clk``
+     - Ring serial data out, to the next site's ``ring_sdi``.
+   * - ``test_mode[1:0]``
+     - in
+     - static
+     - 00 functional, 01 memory self-test, 10 scan, 11 behaves as 00. Changes only while ``rst_core_n`` is low.
+   * - ``scan_en``
+     - in
+     - static
+     - In scan mode: 1 shift, 0 capture. Ignored in other modes.
+   * - ``pat_addr[19:0]``
+     - out
+     - ``pat_clk``
+     - Physical DUT address. Bits 19:10 are the row (physical X), bits 9:0 the column (physical Y).
+   * - ``pat_data[15:0]``
+     - out
+     - ``pat_clk``
+     - Write data, or the expected data of a read. Scan out of chain ``c`` on ``pat_data[c]`` in scan mode.
+   * - ``pat_strobe[2:0]``
+     - out
+     - ``pat_clk``
+     - Bit 0 read, bit 1 write, bit 2 select.
+   * - ``pat_clk``
+     - out
+     - forwarded
+     - ``clk_core`` forwarded. Runs whenever the core is out of reset, except in scan shift, where it is low.
+   * - ``rtn_data[15:0]``
+     - in
+     - ``clk_rx``
+     - Data returned by the pin electronics. Scan in of chain ``c`` on ``rtn_data[c]`` in scan mode.
+   * - ``fail_flag``
+     - out
+     - ``pat_clk``
+     - Functional: a compare failed. Self-test: a memory failed. Shift: the phase-0 marker.
+
+All pattern outputs and ``fail_flag`` change on the rising edge of ``pat_clk`` and are valid for
+at least 4.5 ns before the next rising edge at the pin, with 0 ns hold. ``rtn_data`` is sampled on
+the rising edge of ``clk_rx`` and must be valid 4.5 ns before it (hold 0 ns). Ring pins are
+sampled and driven on the rising edge of ``ring_clk`` with 20 ns budgets.
+
+Vectors
+-------
+
+Every core cycle produces one vector. A cycle in which the pattern issues an operation has
+``pat_strobe[2]`` (select) high and exactly one of ``pat_strobe[0]`` (read) or ``pat_strobe[1]``
+(write) high. In every other cycle, including every cycle in which no pattern runs,
+``pat_strobe`` is 000 and ``pat_addr`` and ``pat_data`` are 0. The vectors of a pattern leave
+without gaps, one per core cycle, from the first to the last, whatever the descriptors and loops.
+
+Resets
+------
+
+Each of the three resets is asserted asynchronously at its pin and acts synchronously: it is
+taken through a two-stage synchronizer in its own clock domain, and the domain's registers are
+cleared at the clock edges that follow. The clock of a domain must therefore run while its reset
+is low. The minimum low time of every reset is 400 ns, which is 40 core and receive cycles and
+8 ring cycles. It covers the synchronizer, the clearing of every pipeline behind it, and the
+resynchronized copy of the reset that clears the crossing into the next domain. A reset may be
+asserted at any time, in the middle of any transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Not affected
+   * - ``rst_core_n``
+     - All registers of the core domain (configuration registers to their reset values), the
+       running pattern, the delay line, the read side of the receive FIFO, receive valid, the
+       fail-map pipeline and the self-test result. The crossing toward the ring is cleared: a
+       ring request pending in the core is dropped.
+     - SRAM contents, except a word whose write was in flight, which may hold the old or the new
+       value. The receive write side and the ring frame keep running.
+   * - ``rst_rx_n``
+     - The FIFO as a whole (both sides), and receive valid.
+     - The pattern, which continues; compares and fail-map updates stop until ``LATENCY`` is
+       written again.
+   * - ``rst_ring_n``
+     - The frame, request and response registers, and the handshake as a whole. ``ring_sdo`` is 0.
+     - The core and the pattern. A request loaded before the reset may or may not be executed;
+       its response is lost.
+
+No port accepts a transfer while the logic behind it is in reset. While ``rst_ring_n`` is low,
+``ring_load`` is ignored. While the core is in reset, a ring request is answered with status
+*refused* and has no effect. While the receive side is in reset, ``rtn_data`` is not written into
+the FIFO. After a reset ends, the first ring frame loaded, the first pattern start and the first
+receive word are handled normally, from the first clock edge that follows the synchronizer
+(2 cycles of that domain's clock).
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+A frame is 50 bits. Requests and responses use the same bit positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Request
+     - Response
+   * - 49:48
+     - ``op``: 00 no operation, 01 write, 10 read, 11 no operation
+     - ``status``: 00 no request, 01 done, 10 refused, 11 overrun
+   * - 47:32
+     - Word address
+     - Word address of the request answered
+   * - 31:0
+     - Write data (ignored for a read)
+     - Read data; 0 for a write, a refused request or no request
+
+On each rising edge of ``ring_clk`` with ``ring_load`` low, the frame shifts one place toward the
+most significant bit, bit 0 takes ``ring_sdi``, and ``ring_sdo`` shows bit 49 of the frame. A frame
+is therefore sent most significant bit first, and the response comes out most significant bit
+first while the next request is shifted in. Sites on one board are daisy-chained
+(``ring_sdo`` to the next ``ring_sdi``) and share ``ring_clk`` and ``ring_load``: the tester shifts
+50 bits for each site and then raises ``ring_load`` for one ``ring_clk`` cycle, in which nothing
+shifts.
+
+At a rising edge with ``ring_load`` high:
+
+1. If no request is pending, the frame becomes the chip's request (unless its op is a no
+   operation), and the frame register is loaded with the response to the previous request. The
+   response register then reads *no request* until the new request completes.
+2. If the previous request is still pending, the new frame is not executed, and the frame
+   register is loaded with status *overrun*, the new frame's address and data 0. The pending
+   request completes, and its response comes out at the next ``ring_load``.
+
+A request therefore gets its response at the following ``ring_load``. The least spacing between
+two ``ring_load`` pulses at which a request is always complete is 16 ``ring_clk`` cycles; a frame
+loaded earlier may be answered *overrun*. With a 50-bit frame the spacing of a single site is
+51 cycles, so overrun only occurs when the tester loads frames faster than it shifts them.
+
+A request is *refused* (no effect, data 0) when the address is not mapped, when a memory is
+accessed while a pattern runs or the map is being cleared or the mode is not functional, when a
+register other than ``CTRL`` is written while a pattern runs, when ``CTRL`` asks for an action
+that is not allowed, when ``LATENCY`` is written with an illegal value or before the receive
+FIFO has started, and when the core is in reset. Reads of registers are always allowed while
+the core is out of reset.
+
+Register map
+~~~~~~~~~~~~
+
+Word addresses. Registers are 32 bits; unused bits read 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x0000
+     - ``ID``
+     - R
+     - 31:8 0x0A1F00, 7:0 ``DELAY_DEPTH``
+     - constant
+   * - 0x0001
+     - ``CTRL``
+     - W
+     - 0 start, 1 stop, 2 clear map. Reads 0.
+     - 0
+   * - 0x0002
+     - ``STATUS``
+     - R, W1C
+     - 0 running, 1 clearing, 2 receive valid, 3 receive started, 4 FIFO error (sticky, write 1
+       to clear), 5 self-test done, 6 self-test fail
+     - 0
+   * - 0x0003
+     - ``LATENCY``
+     - RW
+     - 5:0 round-trip latency ``L``
+     - 0
+   * - 0x0004
+     - ``CMP_MASK``
+     - RW
+     - 15:0, 1 compares that data bit
+     - 0
+   * - 0x0005
+     - ``WIN_BASE``
+     - RW
+     - 2:0, address bits 19:17 of the fail-map window
+     - 0
+   * - 0x0006
+     - ``ROW_THRESH``
+     - RW
+     - 15:0
+     - 0
+   * - 0x0007
+     - ``COL_THRESH``
+     - RW
+     - 14:0
+     - 0
+   * - 0x0008 to 0x000B
+     - ``X_START``, ``X_LO``, ``X_HI``, ``X_STEP``
+     - RW
+     - 9:0 each
+     - 0
+   * - 0x000C to 0x000F
+     - ``Y_START``, ``Y_LO``, ``Y_HI``, ``Y_STEP``
+     - RW
+     - 9:0 each
+     - 0
+   * - 0x0010 to 0x0013
+     - ``BITSEL0`` to ``BITSEL3``
+     - RW
+     - Five-bit selects, six to a register: ``pat_addr[i]`` uses ``BITSEL[i/6]`` bits
+       ``5*(i%6)+4 : 5*(i%6)``
+     - identity, see Scrambler
+   * - 0x0014
+     - ``TOPO_CTRL``
+     - RW
+     - 3:0 field position ``p`` (0 to 10), 4 checkerboard, 5 row stripes, 6 column stripes,
+       7 diagonals
+     - 0
+   * - 0x0015
+     - ``SEQ_START``
+     - RW
+     - 7:0, first descriptor
+     - 0
+   * - 0x0016
+     - ``FAIL_COUNT``
+     - R
+     - 31:0, failing compares, saturating
+     - 0
+   * - 0x0017
+     - ``WIN_MISS``
+     - R
+     - 31:0, failing compares outside the window, saturating
+     - 0
+   * - 0x0018
+     - ``FAIL_BITS``
+     - R
+     - 15:0, OR of all fail vectors
+     - 0
+   * - 0x0019
+     - ``BIST_RESULT``
+     - R
+     - 9:0 sticky fail bit of each memory (see Memory self-test)
+     - 0
+   * - 0x001A
+     - ``VECTOR_COUNT``
+     - R
+     - 31:0, vectors issued since the last start, saturating
+     - 0
+
+``FAIL_COUNT``, ``WIN_MISS`` and ``FAIL_BITS`` are cleared by a reset of the core and by the clear
+map command. ``BIST_RESULT`` is cleared by a reset of the core and by a self-test start.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word addresses
+     - Memory
+     - Data
+   * - 0x0200 to 0x03FF
+     - Descriptor table, 256 x 64
+     - Descriptor ``d`` is at 0x0200 + 2d (bits 31:0) and 0x0201 + 2d (bits 63:32)
+   * - 0x0400 to 0x07FF
+     - X scramble table, 1024 x 16
+     - 15:0
+   * - 0x0800 to 0x0BFF
+     - Y scramble table, 1024 x 16
+     - 15:0
+   * - 0x0C00 to 0x0FFF
+     - Topology table, 1024 x 16
+     - 15:0
+   * - 0x1000 to 0x1FFF
+     - Fail bitmap, 4096 x 32
+     - One bit per DUT word, see Fail map
+   * - 0x2000 to 0x23FF
+     - Row fail counters, 1024 x 32
+     - See Fail map
+   * - 0x2400 to 0x25FF
+     - Column fail counters, 512 x 32
+     - See Fail map
+
+Memory contents are not reset and are undefined at power-up. The tester writes every table
+entry that a pattern uses, and clears the fail map before a pattern.
+
+Commands
+~~~~~~~~
+
+Writing ``CTRL`` with one bit set:
+
+- *start* loads the first descriptor from ``SEQ_START``, sets the address to
+  (``X_START``, ``Y_START``), clears ``VECTOR_COUNT`` and starts the pattern. In self-test mode it
+  starts the memory self-test instead. Refused while running or clearing.
+- *stop* ends the pattern at once: no further vector is issued. Vectors already issued still
+  retire through the fail map. Accepted at any time; without a pattern it has no effect.
+- *clear map* writes 0 to every word of the bitmap and of both counter memories and clears
+  ``FAIL_COUNT``, ``WIN_MISS`` and ``FAIL_BITS``. It takes 1024 core cycles, during which
+  ``STATUS.clearing`` is 1. Refused while running or clearing, or outside functional mode.
+
+Writing more than one bit of ``CTRL`` at once is refused.
+
+``STATUS.running`` is 1 from the start until the last vector of the pattern has retired from the
+fail map, which is 8 + ``L`` + 4 core cycles after the last vector leaves, or less.
+
+Pattern generation
+------------------
+
+Descriptors
+~~~~~~~~~~~
+
+A pattern is a list of march elements, one descriptor each, executed from ``SEQ_START``
+onwards in table order, with loops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``ops``
+     - Number of operations at each address, minus one (1 to 4 operations)
+   * - 9:2
+     - ``op[3:0]``
+     - Operation ``k`` is bits ``2k+3 : 2k+2``: bit ``2k+2`` write (1) or read (0), bit ``2k+3``
+       inverts the data
+   * - 10
+     - ``down``
+     - Address order: 0 up, 1 down
+   * - 12:11
+     - ``mode``
+     - 0 sweep, 1 hold, 2 step once, 3 load start
+   * - 13
+     - ``stepped``
+     - 0 steps by one, 1 steps by ``X_STEP`` and ``Y_STEP``
+   * - 14
+     - ``compare``
+     - The element's reads are compared
+   * - 15
+     - ``last``
+     - The pattern ends after this element, unless a loop jumps back
+   * - 16
+     - ``loop0_begin``
+     - First descriptor of the inner loop
+   * - 17
+     - ``loop0_end``
+     - Last descriptor of the inner loop
+   * - 25:18
+     - ``loop0_count``
+     - Inner loop: the body runs ``loop0_count`` + 1 times
+   * - 26
+     - ``loop1_begin``
+     - First descriptor of the outer loop
+   * - 27
+     - ``loop1_end``
+     - Last descriptor of the outer loop
+   * - 35:28
+     - ``loop1_count``
+     - Outer loop: the body runs ``loop1_count`` + 1 times
+   * - 63:36
+     - reserved
+     - Write 0
+
+An element applies its operations, in order ``op[0]`` to ``op[ops]``, one vector each, at every
+address that its mode visits:
+
+- *sweep* visits the whole range: it starts at (``X_LO``, ``Y_LO``) going up or at
+  (``X_HI``, ``Y_HI``) going down, steps after each address, and ends after the address at
+  which X wraps.
+- *hold* visits the current address once and leaves it unchanged.
+- *step once* visits the current address once and then steps it once.
+- *load start* sets the address to (``X_START``, ``Y_START``), visits it once and leaves it there.
+
+The address left by one element is the current address of the next. A read vector has
+``pat_strobe`` 101, a write 110. The data of a vector is the background of its physical
+address (Data topology), inverted when the operation's invert bit is set. A read is compared
+when its element's ``compare`` bit is set.
+
+Loops
+~~~~~
+
+The sequencer keeps an iteration counter for each loop level, cleared at start. When an
+element ends:
+
+1. If it has ``loop0_end`` and the inner counter is below ``loop0_count``, the counter
+   increments and the next element is the last descriptor executed with ``loop0_begin``.
+2. Otherwise, if it has ``loop0_end``, the inner counter clears. Then, if it has ``loop1_end``
+   and the outer counter is below ``loop1_count``, the counter increments and the next element
+   is the last descriptor executed with ``loop1_begin``.
+3. Otherwise, if it has ``loop1_end``, the outer counter clears. Then, if it has ``last``, the
+   pattern ends.
+4. Otherwise the next element is the next descriptor in the table (255 is followed by 0).
+
+A loop end with no begin executed since start jumps to ``SEQ_START``. Element boundaries and
+loop-backs cost no cycle, even for elements of one vector.
+
+Address generator
+~~~~~~~~~~~~~~~~~
+
+X and Y are 10-bit. A step moves Y by ``s_y`` and carries into X, which moves by ``s_x``, where
+``s`` is 1, or the axis's ``STEP`` register when the element is ``stepped``. With
+``R = HI - LO + 1`` for each axis, computed modulo 1024, one step is, up:
+
+- ``y' = y + s_y``; if ``y + s_y > Y_HI`` (11-bit sum), ``y' = y + s_y - R_y`` and Y carries.
+- Only when Y carries: ``x' = x + s_x``; if ``x + s_x > X_HI``, ``x' = x + s_x - R_x`` and X wraps.
+
+and down:
+
+- ``y' = y - s_y``; if ``y < Y_LO + s_y`` (11-bit sum), ``y' = y - s_y + R_y`` and Y carries.
+- Only when Y carries: ``x' = x - s_x``; if ``x < X_LO + s_x``, ``x' = x - s_x + R_x`` and X wraps.
+
+All results are taken modulo 1024. With ``LO <= HI`` and a step no larger than ``R`` the address
+stays in range, and a stepped sweep visits ``ceil(R_y / s_y) * ceil(R_x / s_x)`` addresses when the
+range divides evenly. The limits are meant to satisfy ``LO <= START <= HI``; other values give the
+results of these formulas.
+
+Example: ``Y_LO`` = 2, ``Y_HI`` = 5, ``X_LO`` = 0, ``X_HI`` = 1, step 1, up sweep: (0,2) (0,3)
+(0,4) (0,5) (1,2) (1,3) (1,4) (1,5), then X wraps and the element ends with the address at (0,2).
+
+Scrambler
+~~~~~~~~~
+
+The logical X indexes the X scramble table and the logical Y the Y scramble table. The two
+16-bit entries form ``T = {Y_table[y], X_table[x]}`` (bits 15:0 from the X table, 31:16 from the
+Y table). Physical address bit ``i`` (0 to 19) is ``T[sel_i]``, where ``sel_i`` is the five-bit
+field of ``BITSEL`` for bit ``i``. The reset value of the selects gives the identity map
+``pat_addr = {X_table[x][9:0], Y_table[y][9:0]}``: ``sel_i`` = 16 + ``i`` for ``i`` < 10 and
+``i`` - 10 for ``i`` >= 10. With tables that hold their own index, a vector's physical address is
+then ``{x, y}``.
+
+Data topology
+~~~~~~~~~~~~~
+
+With the physical address ``A``, row ``r = A[19:10]`` and column ``c = A[9:0]``, the background is
+
+``B = TOPO[A[p+9:p]] ^ {16{m}}``
+
+where ``TOPO`` is the topology table, ``p`` is ``TOPO_CTRL[3:0]`` (values above 10 act as 10), and
+``m`` is the XOR of the enabled masks: checkerboard ``r[0] ^ c[0]``, row stripes ``r[0]``, column
+stripes ``c[0]``, diagonals ``r[3:0] == c[3:0]``. The vector's data is ``B``, inverted for an
+operation with its invert bit set.
+
+Fail capture
+------------
+
+Receive path and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rising edge of ``clk_rx`` writes ``rtn_data`` into an eight-word receive FIFO. After a reset
+of either side, the core side starts reading two core cycles after it first sees a synchronized
+write pointer that differs from its read pointer, sets ``STATUS.receive started``, and then reads
+one word every core cycle. If it finds the FIFO empty (underflow), or finds six or more words
+after synchronization (overflow), it sets ``STATUS.FIFO error``, clears receive valid, and
+restarts the FIFO as after a reset.
+
+Each vector that leaves the output registers is written into a delay line of ``DELAY_DEPTH``
+entries together with its expected data, the compare mask, its physical address and its compare
+enable. The word read from the FIFO in core cycle ``t`` is compared with the vector that left in
+cycle ``t - L``, where ``L`` is ``LATENCY``. The legal range of ``L`` is 4 to ``DELAY_DEPTH`` - 1;
+a write of another value is refused and changes nothing.
+
+Receive valid is set by a write of a legal ``L`` after ``STATUS.receive started`` is 1 (else the
+write is refused). It is cleared by any of the three resets, by a FIFO error and by a FIFO
+restart. No compare, fail-map update, counter or ``fail_flag`` acts while it is 0.
+
+Calibration of ``L``. The phase of ``clk_rx`` and the synchronizers give a latency that can move
+by one cycle after every reset, so the tester calibrates ``L`` after every reset: it clears the
+map, writes 16 distinct values to 16 DUT addresses and reads them back with compare enabled, once
+for each legal ``L``, reading ``FAIL_COUNT`` after each run. The right ``L`` is the one run with no
+fail.
+
+Compare
+~~~~~~~
+
+For a compared read with receive valid, the fail vector is ``(rtn ^ expected) & CMP_MASK``. A
+non-zero fail vector is a failing compare. It raises ``fail_flag`` for one cycle, three core
+cycles after the FIFO word was read and at most five, counts in ``FAIL_COUNT``, ORs into
+``FAIL_BITS``, and updates the fail map when its address lies in the window, else counts in
+``WIN_MISS``.
+
+Fail map
+~~~~~~~~
+
+The window is the 128K DUT words with address bits 19:17 equal to ``WIN_BASE``. For a failing
+address ``A`` in the window, with ``w = A[16:0]``:
+
+- Bitmap: bit ``w[4:0]`` of bitmap word ``w[16:5]`` (ring address 0x1000 + ``w[16:5]``) is set.
+- The update is a *new fail* if that bit was clear before it.
+- Row counter ``r = A[19:10]`` (ring address 0x2000 + ``r``): bits 15:0 count new fails,
+  saturating at 65535; bit 16 is the must-repair flag, set when the count after an increment is
+  above ``ROW_THRESH``, and it stays set. Bits 31:17 are 0.
+- Column counter ``c = A[9:0]``: word ``c[9:1]`` (ring address 0x2400 + ``c[9:1]``), half ``c[0]``
+  (half 0 is bits 15:0, half 1 bits 31:16). In each half, bits 14:0 count new fails, saturating
+  at 32767, and bit 15 is the must-repair flag, set when the count after an increment is above
+  ``COL_THRESH``.
+
+Updates complete in the order of their vectors, one per core cycle. Two updates to the same
+bitmap word, row counter or column word, in any cycles, have the same outcome as if the first
+had completed before the second began: the second finds the first's bit set and is not a new
+fail for the same bit.
+
+Memory self-test
+----------------
+
+In self-test mode a start runs March C- on all ten SRAMs through their self-test ports, with
+every other function idle. The elements, with 0 the all-zeros word and 1 the all-ones word, are
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), one operation per core cycle.
+Each memory is addressed only below its own depth. The march runs twice: in the first pass the
+two-port memories are written on port A and read on port B, in the second the other way round.
+The single-port memories run the same march in both passes.
+
+A read that differs from the expected word sets the memory's sticky bit in ``BIST_RESULT``:
+bit 0 descriptor table, 1 X scramble table, 2 Y scramble table, 3 topology table, 4 to 7
+bitmap 0 to 3, 8 row counters, 9 column counters. ``STATUS.self-test done`` is set at the end,
+``STATUS.self-test fail`` is the OR of ``BIST_RESULT``, and ``fail_flag`` follows it in self-test
+mode. The self-test takes 2 x 10 x 1024 core cycles and a few more. It leaves the memories'
+contents undefined. Ring accesses to memories are refused in self-test mode.
+
+Scan
+----
+
+In scan mode (``test_mode`` = 10) every flip-flop of the design is on one of sixteen scan chains,
+except the shift-phase counter and the reset synchronizers. Chain ``c`` shifts in from
+``rtn_data[c]`` and out on ``pat_data[c]``. The chains form four groups: group ``g`` holds chains
+``4g`` to ``4g+3``.
+
+In shift (``scan_en`` = 1) the tester drives ``clk_core`` at 100 MHz. A two-bit phase counter
+advances on every ``clk_core`` rising edge, and group ``g`` shifts on the edges at which the
+counter read ``g`` before the edge. Each group therefore shifts at 25 MHz, on its own edge, 10 ns
+after the group before it. ``fail_flag`` is 1 while the counter reads 0, so that the tester can
+tell which edge belongs to group 0. The counter is cleared by ``rst_core_n`` only, and holds its
+value in capture. ``scan_en`` may change only while the counter reads 0, that is after a whole
+number of four-edge rounds. In capture every group takes the same ``clk_core`` edge.
+
+In scan mode each domain's reset comes straight from its pin, the receive and ring domains are
+clocked by the group clocks of their regions (group 0 and group 3), ``pat_clk`` is low in shift,
+and the SRAMs are disabled. Each chain's length is given in the integration notes.
