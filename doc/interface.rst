@@ -187,12 +187,16 @@ accessed while a pattern runs or the map is being cleared or the mode is not fun
 register other than ``CTRL`` is written while a pattern runs, when ``CTRL`` asks for an action
 that is not allowed, when ``LATENCY`` is written with an illegal value or before the receive
 FIFO has started, and when the core is in reset. Reads of registers are always allowed while
-the core is out of reset.
+the core is out of reset. Register writes are allowed while the map is being cleared. A write to a
+read-only register, or of ``CTRL`` with no bit set, is answered *done* and has no effect.
 
 Register map
 ~~~~~~~~~~~~
 
-Word addresses. Registers are 32 bits; unused bits read 0 and are ignored on write.
+Word addresses. Registers are 32 bits. Unused bits read 0 and are ignored on write, and every
+field reads back as written (``BITSEL0`` to ``BITSEL2`` hold bits 29:0, ``BITSEL3`` bits 9:0, and a
+``TOPO_CTRL`` field position above 10 reads back as written). The legality of ``L`` is judged on
+bits 5:0 of the written word.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +445,9 @@ element ends:
    pattern ends.
 4. Otherwise the next element is the next descriptor in the table (255 is followed by 0).
 
-A loop end with no begin executed since start jumps to ``SEQ_START``. Element boundaries and
+A loop's begin descriptor is recorded when an element with its begin bit starts, so a loop of
+one element returns to itself. A loop end with no begin executed since start jumps to
+``SEQ_START``. Element boundaries and
 loop-backs cost no cycle, even for elements of one vector.
 
 Address generator
@@ -543,6 +549,8 @@ address ``A`` in the window, with ``w = A[16:0]``:
   (half 0 is bits 15:0, half 1 bits 31:16). In each half, bits 14:0 count new fails, saturating
   at 32767, and bit 15 is the must-repair flag, set when the count after an increment is above
   ``COL_THRESH``.
+- A saturated count stays at its maximum, and the flag rule applies to that value. An update
+  writes the unused bits of a counter word as 0.
 
 Updates complete in the order of their vectors, one per core cycle. Two updates to the same
 bitmap word, row counter or column word, in any cycles, have the same outcome as if the first
