@@ -82,10 +82,13 @@ Pins
      - ``pat_clk``
      - Functional: a compare failed. Self-test: a memory failed. Shift: the phase-0 marker.
 
-All pattern outputs and ``fail_flag`` change on the rising edge of ``pat_clk`` and are valid for
-at least 4.5 ns before the next rising edge at the pin, with 0 ns hold. ``rtn_data`` is sampled on
-the rising edge of ``clk_rx`` and must be valid 4.5 ns before it (hold 0 ns). Ring pins are
-sampled and driven on the rising edge of ``ring_clk`` with 20 ns budgets.
+All pattern outputs and ``fail_flag`` change after a rising edge of ``pat_clk`` and are valid for
+at least 4.5 ns before the next rising edge at the pin, with 0 ns hold. ``rtn_data`` may change up
+to 4.5 ns after a rising edge of ``clk_rx`` and is sampled at the next one (hold 0 ns). Ring pins
+are sampled and driven on the rising edge of ``ring_clk`` with 20 ns budgets. In scan shift the
+scan pins of group ``g`` are timed against that group's shift edge, and the phase marker on
+``fail_flag`` is sampled by the tester at the second ``clk_core`` edge after the one at which it
+changes.
 
 Vectors
 -------

@@ -1,0 +1,926 @@
+Ovada-ALPG implementation plan
+==============================
+
+Ovada-ALPG is the algorithmic pattern generator of one memory-tester site. On every edge of
+the 100 MHz core clock it sends one vector (a 20-bit address, 16 bits of data and three
+strobes) to the pin electronics, and it compares the data that comes back against what it
+expected. Fails are written into a bitmap of the device under test (DUT) and into row and
+column fail counters, which the tester reads for redundancy analysis. The chip is built flat on
+IHP SG13G2, with its pad ring, ten SRAMs and staggered-clock full scan. What is seen at the pins
+and in the registers is given in the interface specification. This plan explains how we build
+it and derives the sizes and budgets that the flow and the sign-off use.
+
+Units
+-----
+
+The core (``ovada_core``) contains six units. All of them run on ``clk_core`` through one of
+four group clocks, except the receive FIFO write side (``clk_rx``) and the ring frame logic
+(``ring_clk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 52
+
+   * - Unit
+     - Memories
+     - Clock
+     - Job
+   * - Sequencer
+     - descriptor table, 1P 256x64
+     - ``clk_grp[2]``
+     - Steps march elements and issues one operation per cycle. The next sequential descriptor
+       is read two cycles ahead, and each loop level keeps its first descriptor in a register,
+       so element boundaries and loop-backs cost no cycle even for one-vector elements.
+   * - Address generator
+     - none
+     - ``clk_grp[2]``
+     - 10-bit X and Y ALUs with start, limits and step. This is a one-cycle loop. Both
+       candidate next values and the wrap and carry conditions are computed in parallel from
+       the current value, and the last step is a select.
+   * - Scrambler
+     - X and Y scramble tables, 1P 1024x16 each
+     - ``clk_grp[2]``
+     - Logical X and Y index their tables. The bit-select matrix picks each of the 20 physical
+       address bits from the 32 table bits.
+   * - Data topology
+     - topology table, 1P 1024x16
+     - ``clk_grp[3]``
+     - A 10-bit field of the physical address indexes the table, and the word is XORed with
+       the address-parity masks and the operation's invert bit.
+   * - Fail capture
+     - bitmap, four 2P 1024x32, with row counters 2P 1024x32 and column counters 2P 512x32
+     - ``clk_grp[0]``, ``clk_grp[1]``, ``clk_rx``
+     - Receive FIFO, delay line (``clk_grp[1]``), masked compare, and the fail-map
+       read-modify-write with forwarding.
+   * - Register ring
+     - none
+     - ``ring_clk``, ``clk_grp[3]``
+     - Frame shift register with request and response registers on ``ring_clk``, and the
+       register file with the ring memory port in the core domain.
+
+The memory self-test (March C- over the BIST ports of all ten SRAMs) is part of the pattern
+generator and runs on ``clk_grp[3]``.
+
+Pattern pipeline
+~~~~~~~~~~~~~~~~
+
+The pattern path has eight register stages from the sequencer's issue to the output
+registers. Edge 0 is the edge at which the sequencer issues an operation. The strobes, the
+invert bit and the physical address travel alongside the data, so every field of a vector
+leaves from the output registers at the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - What is registered
+   * - 0
+     - Operation issued. The address ALU steps, and its new X and Y are loaded into the
+       address registers of the two scramble tables.
+   * - 1
+     - The scramble tables sample X and Y.
+   * - 2
+     - Table word ``T`` (32 bits) registered straight out of the macros.
+   * - 3
+     - Physical address from the bit-select matrix.
+   * - 4
+     - Topology field ``A[p+9:p]`` at the topology table's address register, and the parity
+       mask bit.
+   * - 5
+     - The topology table samples the field.
+   * - 6
+     - Topology word registered straight out of the macro.
+   * - 7
+     - Output registers at the pads (``pat_addr``, ``pat_data``, ``pat_strobe``) and, from the
+       same values, the delay-line write word.
+
+The delay line writes its entry at edge 8. After a stop, ``STATUS.running`` stays high until
+the last compared vector has left the fail map (see the fail path below).
+
+Fail path
+~~~~~~~~~
+
+Edge F0 is the edge at which a word is read from the receive FIFO into its output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - What is registered
+   * - F0
+     - FIFO output register.
+   * - F1
+     - Compare operands: the returned word, after its run from the west strip, and the
+       delay-line entry written ``L`` cycles earlier.
+   * - F2
+     - Fail vector ``(rtn ^ expected) & CMP_MASK``, gated by the compare enable and receive
+       valid, with its address and the window check.
+   * - F3
+     - ``fail_flag`` output register. Fail-map port A address and enable registers, with the
+       match against the two updates ahead.
+   * - F4
+     - Port A samples (read of the bitmap word, row counter and column word).
+   * - F5
+     - Read words registered straight out of the macros. Port B address, mask and enable
+       registers.
+   * - F6
+     - Port B samples the new words (write).
+
+``fail_flag`` therefore follows the FIFO output register by three core cycles, against the
+specification's limit of five. A vector that leaves at edge 7 of the pattern pipeline in cycle
+``T`` is read from the FIFO in cycle ``T + L`` and written into the map at ``T + L + 6``. The
+register file keeps ``STATUS.running`` high for ``L + 12`` cycles after the last vector leaves,
+which covers the update path with six cycles to spare.
+
+Fail-map read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every update reads port A at F4 and writes port B at F6, two edges later. Port B's address,
+bit mask and enables come from registers loaded at F5. Only its data is formed in the cycle
+after F5 from the read register (bit set, count incremented with saturation, must-repair flag
+against the threshold). The counters count only new fails, that is updates whose bitmap bit
+was still clear.
+
+Take update k, which reads at edge r and writes at r+2. An update k+1 to the same word reads at
+r+1, before k's write has landed, so its read data is stale and k's new word is forwarded from
+the pipeline (distance one). An update k+2 to the same word reads at r+2, the very edge at which
+port B writes it. The macro gives no defined result for a read and a write of one address at one
+edge, so port A is not enabled at all (``MEN`` and ``REN`` low) and k's word is forwarded
+(distance two). When both k and k+1 match, the newer word, k+1's, is taken. An update k+3 reads
+at r+3 and finds k's write in the SRAM. The same rule applies separately to the row counter
+(physical X) and to the column word (``c[9:1]``). Forwarding at one and two cycles is enough,
+and port A never reads the word that port B writes at the same edge. The SRAM wrapper asserts
+this in simulation.
+
+The modify cycle is short at the slow corner. After the read register (about 0.35 ns) come a
+three-way forwarding mux, a 16-bit saturating increment and the threshold compare, and port B
+needs at most 0.97 ns of setup on ``MEN`` and ``WEN`` (its data setup is negative). About 3 ns
+of logic fits in the 8 ns that remain after uncertainty and setup.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``sram_1p_256x64``, ``sram_1p_1024x16``, ``sram_2p_1024x32``,
+``sram_2p_512x32``). The wrapper ties ``A_DLY`` and ``B_DLY`` high, drives the macro's clock
+and BIST clock pins from one clock gate (``u_clock_gate``) and holds ``MEN`` low in scan mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 22 14 14
+
+   * - Role
+     - Count
+     - Macro size (um)
+     - Area each (um²)
+     - Clock to output, slow (ns)
+   * - Descriptor table, 1P 256x64
+     - 1
+     - 784.48 x 118.78
+     - 93,181
+     - 5.22
+   * - Scramble and topology tables, 1P 1024x16
+     - 3
+     - 236.80 x 336.46
+     - 79,674
+     - 7.19
+   * - Bitmap and row counters, 2P 1024x32
+     - 5
+     - 685.49 x 385.37
+     - 264,167
+     - 7.48
+   * - Column counters, 2P 512x32
+     - 1
+     - 685.49 x 219.77
+     - 150,650
+     - 6.62
+
+Sizes are from the kit's LEF abstracts. The ten macros take 1,803,688 um² (1.80 mm²). Clock to
+output is the slow-corner figure (1.08 V, 125 °C) at a 0.11 ns clock slew and a 10 fF load.
+It is between 5.2 ns and 7.5 ns of the 10 ns cycle. At the worst (7.48 ns, with 5% OCV 7.85 ns)
+plus 0.3 ns uncertainty and about 0.3 ns of flip-flop setup, only about 1.5 ns is left. That
+is why each read is registered straight out of the macro with no logic in front of the
+register, and why the read registers are placed in the channel at the macro's pin edge. The
+self-test controller also registers the raw outputs of the six fail-map macros, and those
+registers are placed at the macros as well. They belong to group 3, so that group's tree reaches
+into both channels.
+
+The macros ignore their functional ports while ``BIST_EN`` is high. Mode pins change only
+while ``rst_core_n`` is low, which meets the macros' rule of no access in the cycle before and
+after a change of ``BIST_EN``. Ring access to a memory is refused outside functional mode and
+while a pattern runs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Clock
+     - Source
+     - Rate
+     - Drives
+   * - ``clk_core``
+     - south pad
+     - 100 MHz
+     - the four group clocks and ``pat_clk``, and the phase counter and core reset synchronizer
+       directly
+   * - ``clk_grp[3:0]``
+     - gates ``u_grp_gate0`` to ``u_grp_gate3``
+     - 100 MHz, 25 MHz in shift
+     - group 0 fail channel, group 1 delay line, group 2 sequencer, address generator and
+       scrambler, group 3 data topology, output registers, register file and self-test
+   * - ``clk_rx``
+     - south pad at the west end
+     - 100 MHz, asynchronous
+     - returned-data capture registers and the FIFO write side
+   * - ``ring_clk``
+     - south pad
+     - 20 MHz, asynchronous
+     - ring frame, request and response registers
+   * - ``pat_clk``
+     - ``u_patclk_gate``, east pad
+     - ``clk_core`` forwarded
+     - output only, low in scan shift
+
+The group clock gates are kit integrated clock gates behind the ``clock_gate`` wrapper. In
+functional, self-test and capture modes all four are open, so the groups form one balanced tree
+and the core is an ordinary single-clock design. They exist for scan shift (see Modes and
+scan). Below them sit the SRAM wrappers' gates and one gate per delay-line entry.
+
+``pat_clk`` is ``clk_core`` through its own gate, enabled when the core is out of reset and
+not in shift, and driven out on the east side next to the data pads. Its gate taps the
+``clk_core`` tree at least 0.5 ns earlier than the output registers' clock pins. That lead
+closes output hold at the fast corner without delay cells in the data paths (see Timing
+budgets).
+
+``clk_rx`` is the copy of ``pat_clk`` returned by the pin electronics, at the same frequency
+and an unknown phase. Its pad is the south pad nearest the west side, and its tree stays short
+because it drives only the capture registers and the FIFO write side in the west strip above
+the keep-out. ``ring_clk`` drives only the ring's frame, request and response
+registers in the south end of the east strip.
+
+In scan mode ``clk_rx`` and ``ring_clk`` are replaced by the group clock of their region
+(``clk_grp[0]`` for the receive side, ``clk_grp[3]`` for the ring) through the clock muxes
+``u_rx_clock_mux`` and ``u_ring_clock_mux``. Every flip-flop is then clocked from the
+``clk_core`` pad, which the tester drives.
+
+The shift phase counter (``shift_phase``, two bits) runs on ungated ``clk_core``. It counts only
+in shift, holds in every other mode, and is cleared asynchronously by the ``rst_core_n`` pin.
+It is the one register with an asynchronous clear. It drives no SRAM pin and is off the chains,
+and it must be cleared by the pin alone so that the tester can bring it to phase 0 in scan
+mode.
+
+Insertion delay from the ``clk_core`` pad is planned at about 2.5 to 3 ns at the slow corner
+(pad 0.4 ns, tree to the group gates, the gate, the group tree, and for SRAMs and delay-line
+entries a second gate), inside the limit of 3.5 ns. Skew is held to 0.6 ns within each clock
+domain and within each shift group.
+
+Resets
+------
+
+Each domain has its own reset pin (``rst_core_n``, ``rst_rx_n``, ``rst_ring_n``). The pin is
+sampled as data by a two-stage synchronizer (``reset_sync``) on the domain's clock, and every
+register of the domain uses the synchronizer output as a synchronous reset. Both assertion and
+release therefore take effect at a clock edge, two or three edges after the pin changes, and
+the domain's clock must run while its reset is low.
+
+We use the reset synchronously everywhere because of the SRAMs. With an asynchronous clear, a
+reset arriving just before an edge clears some registers at once while others still capture
+their next value at that edge. The address registers of a macro can then read 0 while its
+enable register captures 1, and the macro writes a wrong word. With a synchronous reset every
+register changes only at an edge, so the macro always samples an address and an enable from the
+same cycle. Registers that drive SRAM address and data pins, and the ring request address and
+data, have no reset at all. The SRAM enables (``MEN``, ``WEN``, ``REN``) are reset, so an access
+in flight either completes or is not issued. The interface specification (Resets) states that
+outcome for the word in flight.
+
+In scan mode each domain's reset comes from its pin through a multiplexer after the
+synchronizer, and the synchronizers and the phase counter are kept off the chains. A shift can
+therefore never reset a domain, and automatic test pattern generation controls the resets
+directly in capture.
+
+A FIFO or handshake between two domains is cleared as a whole when either side's reset
+asserts, because each side's synchronized reset is synchronized again into the other domain.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay low until every register behind it, including the far side of each crossing,
+has seen it. Pipelines clear at the first edge at which the synchronized reset is low, so the
+longest chain is a synchronizer followed by a second synchronizer in the slowest domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Chain
+     - Steps
+     - Time (ns)
+   * - ``rst_core_n`` into the ring handshake
+     - core synchronizer 3 x 10 ns, then ring synchronizer 3 x 50 ns, then the clearing edge
+     - 230
+   * - ``rst_ring_n`` into the core side of the handshake
+     - ring synchronizer 3 x 50 ns, then core synchronizer 3 x 10 ns, then the clearing edge
+     - 190
+   * - ``rst_rx_n`` and ``rst_core_n`` across the FIFO
+     - 3 x 10 ns, then 3 x 10 ns, then the clearing edge
+     - 70
+
+The longest chain is 230 ns. The specification's minimum of 400 ns (40 core and receive
+cycles, 8 ring cycles) is a whole number of ring cycles and leaves 170 ns of margin.
+
+Crossings
+---------
+
+Three kinds of signal cross between domains, and nothing else does.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The receive FIFO holds eight 16-bit words in flip-flops. Its write and read pointers are four
+bits (three address bits and a wrap bit), Gray-coded and passed through two-stage synchronizers
+in both directions. The write side writes on every ``clk_rx`` edge. After a reset of either
+side the read side starts two core cycles after it first sees a synchronized write pointer that
+differs from its read pointer, and then reads on every core cycle.
+
+The start offset of two sets the fill level. Working the pointers cycle by cycle, with each
+synchronizer taking two or three edges depending on the phase of ``clk_rx``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Start offset
+     - Words held after each read
+     - Seen by the read side
+     - Seen by the write side
+   * - 1
+     - 2 to 3
+     - 1
+     - 4 to 6
+   * - 2
+     - 3 to 4
+     - 2
+     - 5 to 7
+   * - 3
+     - 4 to 5
+     - 3
+     - 6 to 8
+
+With an offset of two the read side sees two words and the write side, whose copy of the read
+pointer lags, sees at most seven of eight, so a full FIFO is never reported falsely. An offset of
+three can show eight and flag a false overflow. Because ``clk_rx`` runs at the core frequency,
+only phase wander moves the level in operation. The read side flags underflow when it finds the
+FIFO empty and overflow when it sees six words or more, which allows two words of drift down
+and four up. The latency from the start to the next reset is constant, but the start can fall
+one cycle either way, so the tester calibrates ``L`` after every reset (interface
+specification, Receive path and latency).
+
+The Gray-coded pointer buses are constrained with a data-path-only maximum delay of one
+destination clock period, so that their bits reach the first synchronizer stage within one
+sampling period of each other.
+
+Ring handshake
+~~~~~~~~~~~~~~
+
+On ``ring_load`` the ring side copies the frame into a request register and flips a request
+toggle. The core side synchronizes the toggle (two stages), runs the access, puts the answer in
+a response register and flips an acknowledge toggle back, which the ring side synchronizes in
+the same way. The request and response registers are held stable while their toggle is
+crossing, so only the toggles need synchronizers.
+
+The round trip sets the least spacing of ``ring_load`` pulses. Loading the request and
+flipping the toggle takes one ring cycle (50 ns), synchronizing into the core up to 30 ns, the
+register file's decode and the memory port up to ten core cycles (100 ns), the acknowledge
+synchronizer up to three ring cycles (150 ns), and loading the response one more ring cycle
+(50 ns). That is 380 ns, under eight ring cycles, and the interface specification sets the
+least spacing at 16 ring cycles, twice that.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+Each domain's synchronized reset crosses into its neighbours through a further two-stage
+synchronizer, between core and receive for the FIFO and between core and ring for the
+handshake. A reset is a level held for at least 400 ns, so a level synchronizer is enough.
+
+Modes and scan
+--------------
+
+``test_mode`` selects functional (00), memory self-test (01) or scan (10). The value 11 behaves
+as functional. In scan mode ``scan_en`` selects shift (1) or capture (0). The sign-off times four
+modes: ``func``, ``mbist``, ``shift`` and ``capture``.
+
+Every flip-flop is a scan flip-flop except the reset synchronizers and the phase counter. The
+scan flip-flops are stitched into sixteen chains by the flow after synthesis. Chains ``4g`` to
+``4g+3`` form group ``g``. Each group is a placement region holding about a quarter of the
+flip-flops, and a chain never leaves its group, so shift needs no lockup latch. Chain ``c``
+shifts in from ``rtn_data[c]`` and out to ``pat_data[c]``, where the output pad multiplexer
+selects the chain tail in scan mode. The assignment of units to groups is given under Clocks,
+and it is rebalanced after the first synthesis if the groups come out uneven. The delay line
+alone is about 1,700 flip-flops at 32 entries, which puts group 1 near a third of the total.
+
+Staggered shift
+~~~~~~~~~~~~~~~
+
+In shift the tester drives ``clk_core`` at 100 MHz. The phase counter advances at every edge,
+and gate ``g`` passes the edge at which the counter read ``g`` before the edge. Each group
+therefore shifts at 25 MHz on its own edge, 10 ns after the group before it, and at most a
+quarter of the flip-flops switch at any edge. In the shift constraints the group clocks are
+generated clocks at the gate outputs, divided by four from ``clk_core`` with their rising edges
+at 0, 10, 20 and 30 ns (``-edges {1 2 9}``, ``{3 4 11}``, ``{5 6 13}``, ``{7 8 15}``).
+
+The scan pins of group ``g`` are timed against ``clk_grp<g>`` with a 40 ns period. Their input
+and output delays are referred to the ``clk_core`` pad, where the tester's timing is defined.
+The generated clocks carry the insertion delay from the pad through the gate, so a hold check
+of ``rtn_data[c]`` compares the pin against the real capture edge and not against the gate
+output.
+
+Capture
+~~~~~~~
+
+``scan_en`` may change only while the counter reads 0, that is after a whole number of
+four-edge rounds. In capture all four gates open on the same edge, the phase counter holds at
+0, and the next shift therefore starts with group 0 again. ``pat_clk`` runs in capture, so the
+outputs are timed against it as in functional mode.
+
+Phase marker
+~~~~~~~~~~~~
+
+The tester must know which edge belongs to group 0. In shift ``fail_flag`` shows ``phase == 0``.
+The marker is launched by ``clk_core`` and goes through the output pad (about 4.3 ns at the
+slow corner into 10 pF), so it cannot be valid 4.5 ns before the next ``clk_core`` edge. We time
+it over two ``clk_core`` periods (a multicycle path of two on the ``fail_flag`` port in shift
+only). The tester therefore strobes the marker 4.5 ns before the second ``clk_core`` edge after
+the one that changed it.
+
+Pads
+----
+
+The chip has 89 pads: 69 signal pads, two reserved analog pads, six core VDD, six core VSS and
+three each of IOVDD and IOVSS. Outputs use ``sg13g2_IOPadOut16mA``, inputs ``sg13g2_IOPadIn``,
+and the reserved pads ``sg13g2_IOPadAnalog`` with no core connection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 52 26 12
+
+   * - Side
+     - Signal pads
+     - Supply pads
+     - Total
+   * - North
+     - ``pat_addr[19:0]``
+     - VDD, VSS, IOVDD, IOVSS
+     - 24
+   * - East
+     - ``pat_data[15:0]``, ``pat_strobe[2:0]``, ``pat_clk``
+     - VDD, VSS, IOVDD, IOVSS
+     - 24
+   * - West
+     - ``rtn_data[15:0]``
+     - 2 VDD, 2 VSS
+     - 20
+   * - South
+     - ``clk_core``, ``rst_core_n``, ``rst_rx_n``, ``ring_clk``, ``rst_ring_n``, ``ring_sdi``,
+       ``ring_sdo``, ``ring_load``, ``test_mode[1:0]``, ``scan_en``, ``fail_flag``, and at the
+       west end the two reserved pads followed by ``clk_rx``
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+     - 21
+
+Every side has at least one core VDD and one core VSS pad, and each VSS pad sits in the slot
+next to a VDD pad. The core supply pads are spread so that no two neighbouring VDD pads are more
+than 1.6 mm apart along the core ring, whose length is about 8.75 mm. With one pad on the north
+and east sides and two on the south and west, the north and east pads must lean toward the
+northeast corner. For example, measured counterclockwise along the ring from its southwest
+corner, VDD pads at 0.6 and 2.0 mm (south), 3.5 mm (east), 5.0 mm (north), and 6.6 and 8.0 mm
+(west) are at most 1.6 mm apart.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The die is square, and the core side is set so that standard cells and SRAMs fill 53% of the
+core area less the keep-out. The cell area in the table below is the estimate of 30,000 cells at
+an average of 20.7 um² each. That average assumes about a sixth of the cells are scan
+flip-flops (``sg13g2_sdfrbpq_1``, 63.5 um²). The outline is fixed at RTL freeze from the frozen
+netlist after scan insertion, with the measured cell area in place of the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - SRAM area (ten macros)
+     - 1.804 mm²
+   * - Standard-cell area, 30,000 x 20.7 um² (estimate)
+     - 0.621 mm²
+   * - Keep-out, 200 x 200 um
+     - 0.040 mm²
+   * - Core area, (1.804 + 0.621) / 0.53 + 0.040
+     - 4.615 mm²
+   * - Core side
+     - 2,148 um
+   * - Core ring, pad and seal-ring margin per side, 40 + 180 + 140 um
+     - 360 um
+   * - Die side, 2,148 + 2 x 360
+     - 2,868 um
+   * - Pad slots per side, (2,868 - 2 x 140 - 2 x 180) / 80
+     - 27 (68 um of filler)
+
+The margin per side is the core ring (40 um, see Power), the pad (180 um, the corner cells are
+180 x 180 um), and 140 um outside the pads for the 70 um bond pads and the 70 um seal-ring
+offset. The busiest side needs 24 of the 27 slots, so the core sets the die and not the pads.
+Each 1,000 cells more or less than the estimate move the core side by about 9 um.
+
+Macro rows
+~~~~~~~~~~
+
+The macros cannot be rotated by 90 degrees and have all their pins on their bottom edge, so they
+stand in rows with their pin edges facing logic channels. Every macro keeps a 20 um halo free of
+standard-cell rows for its pin escapes. The sketch below is not to scale. Coordinates are in um
+from the core's southwest corner.
+
+.. code-block:: text
+
+   +-----+--------------------------------------+-----------------+ 2148
+   |     | north strip, address registers       |                 |
+   |     +--------------------------------------+                 | 2088
+   |     | descriptor       X table    Y table  |                 |
+   |     | pins down                            |  topology table |
+   |     +--------------------------------------+                 | 1752
+   |     | channel 2                            |                 |
+   |     | sequencer, address generator,        |   east strip    |
+   |     | scrambler, counter logic             |                 |
+   |west +--------------------------------------+  data and       | 1474
+   |strip| row counters     column counters     |  strobe output  |
+   |     | pins up                              |  registers      |
+   |FIFO +--------------------------------------+                 | 1089
+   |and  | gap                                  |                 |
+   |rtn  +--------------------------------------+  delay line     | 1049
+   |data | bitmap 2         bitmap 3            |                 |
+   |     | pins down                            |                 |
+   |     +--------------------------------------+                 | 663
+   |     | fail channel                         |                 |
+   |     | compare, bitmap logic                |                 |
+   |     +--------------------------------------+                 | 385
+   +---+ | bitmap 0         bitmap 1            |  ring, reset    | 200
+   |kee| | pins up                              |  and test logic |
+   |out| |                                      |                 |
+   +---+-+--------------------------------------+-----------------+ 0
+   0  200 220                                  1678             2148
+
+Heights from south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Band
+     - Height (um)
+     - y range (um)
+   * - Bitmap 0 and 1, pins up
+     - 385.4
+     - 0 to 385.4
+   * - Fail channel
+     - 277.7
+     - 385.4 to 663.1
+   * - Bitmap 2 and 3, pins down
+     - 385.4
+     - 663.1 to 1048.5
+   * - Gap between the backs of two rows, two halos
+     - 40
+     - 1048.5 to 1088.5
+   * - Row and column counters, pins up
+     - 385.4
+     - 1088.5 to 1473.8
+   * - Channel 2
+     - 277.7
+     - 1473.8 to 1751.5
+   * - Descriptor and scramble tables, pins down
+     - 336.5
+     - 1751.5 to 2088.0
+   * - North strip
+     - 60
+     - 2088.0 to 2148
+
+The macro rows take 1,492.6 um of the 2,148 um core, which leaves 655.4 um. After the gap and
+the north strip the two channels share 555.4 um equally. Putting bitmap 0 and 1 on the south
+edge, beside the keep-out rather than above it, is what makes this room. The column counter
+macro (219.77 um high) aligns its pin edge with the row counters', and the 165 um below it is
+free for cells. Above the descriptor table (118.78 um high) the north strip widens to 278 um.
+
+Across the core, the macro column runs from the keep-out's east edge plus one halo (220 um) to
+one halo short of the east strip (1,678 um). That is 1,458 um for two 685.49 um macros, which
+sit at its two ends with 87 um between them. The top row (784.48 + 2 x 236.80 = 1,258 um) puts
+the descriptor table at the west end and the scramble tables at the east end, 40 um apart. The
+west strip is the 220 um west of the macro column, with the keep-out in its bottom 200 um.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+A channel must hold the registers at the macro pin edges on both sides, the halos and the nets
+that run along it. Metal3 and Metal5 run horizontally at a 0.42 um pitch, 4.8 tracks per um of
+channel height, and we plan on half of them. The macros block only Metal1 to Metal4, so Metal5
+over the neighbouring macro rows takes any overflow.
+
+* The fail channel faces four bitmap pin edges. The registers on each edge (about 200
+  flip-flops and their logic, some 25,000 um² per 685 um edge at 60% density) need about 60 um
+  on each side, and the two halos 40 um. Along the channel run the self-test buses of the six
+  two-port macros (about 100 nets), the bitmap address, mask and write data shared by the four
+  macros (about 100), and the returned data, fail address and enables (about 50). These 250 nets
+  need about 105 um, and the total is about 265 um of the 277.7 um.
+* Channel 2 faces the two counter macros from below and the descriptor and scramble tables
+  from above. Along it run the self-test buses (about 150 nets), the vector from the sequencer
+  through the scrambler to the east strip (about 90), the counter updates from the fail path
+  (about 40) and the ring memory port (about 80). After about 110 um of pin registers and 40 um
+  of halos, 128 um remain, which hold about 300 of the 360 nets, so about 60 of them run on
+  Metal5 over the macro rows.
+* The gap between the backs of bitmap 2 and 3 and the counters carries no pins. It is the two
+  halos and holds the Metal5 straps of the macro grid.
+* The north strip carries the 20 address output registers under their pads and the nets that
+  bring the address from the east strip.
+
+Strips
+~~~~~~
+
+The macro rows block Metal1 to Metal4, and Metal5 runs horizontally, so every vertical
+connection between the channels goes through the two strips.
+
+The east strip is 450 um wide over the full height. It holds the topology table (one halo in
+from its west edge, level with the scramble tables), the data and strobe output registers under
+the east pads, the delay line at the height of the fail channel,
+the vertical wiring between the channels, and at its south end the ring, reset and test logic
+near their pads. Its width is set by the delay line. At 32 entries that is 1,696 flip-flops
+(0.108 mm²) with its entry gates and read multiplexer, about 0.13 mm² of cells and 0.22 mm² at
+60% density, which is 450 um across the fail channel and the macro edges beside it (about
+480 um). At 48 entries it grows to about 730 um of the strip's height and still fits.
+
+The west strip holds the returned-data capture registers and the receive FIFO next to the west
+pads, and opens into the fail channel. The ``clk_rx`` net comes up from its south pad through
+the halo between the keep-out and bitmap 0.
+
+The southwest core corner is a 200 x 200 um keep-out for the process monitor and temperature
+sensor. It has no cells, no routing and no straps, and the two reserved pads are beside it on
+the south side.
+
+The macro placement script finds the macros by query and places them by these relations. The
+floorplan is judged at global placement and global route.
+
+Timing budgets
+--------------
+
+All setup checks use the slow corner (1.08 V, 125 °C) and hold checks the fast corner as well,
+with 5% OCV, 0.3 ns setup uncertainty and 0.05 ns hold uncertainty. The SRAM fast-corner models
+are characterized at -55 °C, while the standard-cell and pad models are at -40 °C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Path
+     - Budget
+     - Derivation
+   * - SRAM read to its register
+     - 10 ns cycle
+     - 7.48 ns x 1.05 + 0.3 + 0.3 setup = 8.45 ns at worst (2P 1024x32), about 1.5 ns left for
+       the wire. Registered straight out of every macro.
+   * - Pattern outputs and ``fail_flag``
+     - 4.5 ns before the next ``pat_clk`` edge at the pin, 0 ns hold
+     - See below. About 3.9 ns setup slack and 0.1 ns hold slack with a 0.5 ns tap lead.
+   * - ``rtn_data``
+     - input delay 4.5 ns against ``clk_rx``, 0 ns minimum
+     - Setup leaves about 5 ns. Hold binds, see below.
+   * - Ring pins
+     - 20 ns against ``ring_clk`` (50 ns)
+     - Setup slack over 20 ns. Input hold as for ``rtn_data``.
+   * - Static control inputs
+     - 5 ns input delay against ``clk_core``
+     - ``test_mode``, ``scan_en`` and the reset pins, which go into synchronizers or are
+       static. The pad and wire take about 1 ns of the 5 ns left.
+   * - Scan pins in shift
+     - 40 ns against ``clk_grp<g>``, referred to the ``clk_core`` pad
+     - Slack of tens of nanoseconds, hold as for ``rtn_data``. The other outputs are timed
+       against the group clock of their registers.
+   * - Phase marker in shift
+     - two ``clk_core`` periods
+     - Multicycle path, see Phase marker.
+   * - Insertion delay, skew
+     - at most 3.5 ns, 0.6 ns per domain and per shift group
+     - See Clocks.
+
+Outputs against ``pat_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output pad is about 4.3 ns (rise) into the 10 pF board load at the slow corner and about
+1.8 ns at the fast corner, and its fall is 0.25 to 0.35 ns faster than its rise. Let ``a`` be
+the lead of the ``pat_clk`` tap over the output registers' clock pins.
+
+At the slow corner the data path is the register (0.34 ns), the output multiplexer (0.22 ns)
+and the pad (4.50 ns with the 5% late derate), 5.06 ns in all. The ``pat_clk`` path is its gate
+(0.14 ns) and its pad (4.08 ns with the early derate), 4.22 ns less the lead ``a``. The setup
+slack is 10 - 4.5 - 0.3 + (4.22 - ``a``) - 5.06, about 4.4 - ``a`` ns.
+
+At the fast corner the earliest data is 0.15 + 0.11 + 0.95 x 1.50 (pad fall) = 1.68 ns, and the
+latest ``pat_clk`` edge is 0.08 + 1.05 x 1.84 (pad rise) - ``a`` = 2.01 - ``a`` ns. The hold slack
+is 1.68 - 2.01 + ``a`` - 0.05, about ``a`` - 0.4 ns.
+
+With equal branches (``a`` = 0) hold misses by about 0.4 ns on all 40 pattern outputs and
+``fail_flag``, and delay cells in those paths would eat the setup slack in capture. With ``a``
+at least 0.5 ns both checks close. We aim for a lead of 0.5 to 1.0 ns, although setup alone
+would allow far more.
+
+Inputs against ``clk_rx``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Returned data settles at the pin at most 4.5 ns after the ``clk_rx`` edge that launched it. The
+input pad adds up to about 0.9 ns at the slow corner, and the capture edge is delayed by the
+``clk_rx`` insertion, so setup has about 5 ns to spare. Hold is the binding check. The data can
+change at the pin at the edge itself and reaches the register through the pad in 0.05 to 0.3 ns
+at the fast corner, while the ``clk_rx`` pad, mux and tree take about 0.6 to 0.8 ns. Each of the
+16 bits gets one to three delay cells (``sg13g2_dlygate4sd3_1``, 0.27 ns fast, 0.6 ns slow), at
+most 48 cells and under 800 um², which costs at most 1.8 ns of the setup margin. The ring inputs
+are treated the same way.
+
+Delay line and round trip
+-------------------------
+
+The delay line is a circular buffer of ``DELAY_DEPTH`` entries in flip-flops. Every core cycle
+it writes the outgoing vector's expected data, compare mask, physical address and compare enable
+(53 bits). Each entry has its own clock gate, so only one entry's flip-flops toggle per cycle.
+The entry read for the compare is the one written ``L`` cycles earlier.
+
+The legal range of ``L`` is 4 to ``DELAY_DEPTH`` - 1. At ``L`` = 0 the compare would read the
+entry being written. No real round trip is shorter than about six cycles, because the output
+pad, the capture register, the FIFO write and the three or four words held in the FIFO already
+add up to that, so the floor of 4 never excludes a usable value.
+
+Depth sets the longest round trip and never the throughput, and it is the main area knob.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ``DELAY_DEPTH``
+     - Largest ``L``
+     - Largest ``L`` in time
+     - Flip-flop area (mm²)
+   * - 16
+     - 15
+     - 150 ns
+     - 0.054
+   * - 32 (planned)
+     - 31
+     - 310 ns
+     - 0.108
+   * - 48
+     - 47
+     - 470 ns
+     - 0.162
+
+About 60 ns of ``L`` is spent inside the chip, so at the planned depth the pin electronics and
+the DUT may take up to about 250 ns. Each 16 entries add about 0.06 mm² of cells with their
+gates and read multiplexer, about a tenth of the cell estimate. ``DELAY_DEPTH`` is set at RTL
+freeze to bring the cell count nearest the 30,000 estimate while keeping the round trip the
+tester needs.
+
+Power
+-----
+
+Supply and IR budget
+~~~~~~~~~~~~~~~~~~~~
+
+Static IR drop must stay under 2% of the supply per rail at 1.25 times each mode's workload
+power. Drop scales with current, so this is 2% / 1.25 = 1.6% at the workload's own power, or
+19.2 mV at 1.2 V. The chip is flat with no hierarchy below it, so the whole limit belongs to the
+chip and nothing is shared out between levels. The two workloads are the functional run (a
+sustained march against a DUT that fails every read) and the shift run (random fill, with
+activity counted per 100 MHz period).
+
+The workload power is to be measured. For planning we take 120 mA of core current (about
+145 mW). The SRAMs account for about 40 mW of that, from the kit's typical-corner access
+energies (48 pJ a read and 59 pJ a write on a 2P 1024x32 port, 26 pJ a read of a 1P 1024x16),
+with a read and a write on three fail-map macros and a read of each of the four tables every
+cycle. This is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part of the path, per rail
+     - Budget (mV)
+   * - Pad cell and pad-to-ring connection
+     - 0.5
+   * - Core ring
+     - 2.5
+   * - TopMetal1 and TopMetal2 grid
+     - 6
+   * - Metal5 straps, via stacks and Metal1 rails
+     - 8
+   * - Margin
+     - 2.2
+   * - Total, 1.6% of 1.2 V
+     - 19.2
+
+Core ring and pad connections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With six VDD pads each pad carries about 20 mA, and about 10 mA of it flows along the ring in
+each direction. The kit gives 0.0145 ohm per square for TopMetal2 and 0.021 for TopMetal1. A
+stock 5 um TopMetal2 ring between two pads 1.4 mm apart is 280 squares, about 4 ohm. If the
+10 mA travelled the whole distance it would drop about 40 mV, twice the whole limit. Even spread
+evenly along the ring, which is the better model once straps take the current off every 100 um,
+it drops about 10 mV, more than half the limit.
+
+We therefore build each ring on both TopMetal1 and TopMetal2, 15 um wide, with via arrays
+joining the two layers. The stacked ring is 0.0086 ohm per square. Between pads 1.6 mm apart,
+each half of the segment (0.8 mm, 53 squares, 0.46 ohm) carries 10 mA falling to zero at the
+midpoint, so the drop is 10 mA x 0.46 / 2, about 2.3 mV. VDD and VSS rings of 15 um with 5 um
+between them (the TopMetal2 spacing for wide lines) and 2.5 um clearance on each side fill the
+40 um margin exactly.
+
+Each supply pad joins the ring over the full 70 um width of its core-side pin on TopMetal1 and
+TopMetal2. That strap is about 0.6 squares, about 0.1 mV at 20 mA. The pad cell's own
+resistance is not in the kit's abstract, so the sign-off IR check, which feeds the grid from the
+pad pins only, is the measure of it.
+
+Grid
+~~~~
+
+Signals and clocks use Metal1 to Metal5. The standard-cell rails are on Metal1 and the straps on
+Metal5, which runs horizontally like the rails, so the rails reach the upper grid through via
+stacks where TopMetal1 crosses them. TopMetal1 (vertical) and TopMetal2 (horizontal) straps run
+over the whole core, SRAMs included, planned at 10 um wide and 100 um pitch for each net. For a
+square core fed on all four edges the drop at the centre is about 0.074 x I x R, with R the
+geometric mean of the effective sheet resistances of the two strap layers (0.21 and 0.145 ohm
+per square here). That gives about 1.5 mV for 120 mA spread evenly. The 6 mV budget allows the
+current to crowd up to four times the average in the logic channels. The SRAM supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``, upright on Metal4) are crossed by Metal5 straps in a sparse
+macro grid, so that Metal5 over the macros stays mostly free for signals. No strap enters the
+keep-out.
+
+Below the top grid, a Metal1 rail between two TopMetal1 crossings 100 um apart carries about
+25 uA and drops well under 0.1 mV. Most of the 8 mV is for the via stacks from Metal1 to
+TopMetal1. With two cuts per level and the kit's LEF via resistances (20 ohm a cut for Via1 to
+Via4, 4 ohm for TopVia1) a stack is about 42 ohm, about 1 mV at 25 uA.
+
+Hold buffers
+------------
+
+Hold buffers must stay under 8% of the cell area in every mode. At the estimate that is about
+49,700 um², or about 3,000 ``sg13g2_dlygate4sd3_1`` cells. The main exposures are these.
+
+* SRAM inputs. The ten macros have about 2,450 input pins, and the address hold at the fast
+  corner is about 0.34 ns (0.07 ns slews) against a register clock-to-output of about 0.15 ns.
+  One delay cell on each pin would be 40,000 um², 6.5% of the estimate, almost the whole
+  allowance. The clock tree therefore places the macro clock pins (behind their wrapper gates)
+  about 0.4 ns ahead of the registers that drive them. This clears the hold without delay cells,
+  and the read path gains the same 0.4 ns. The offset counts against the 0.6 ns skew limit,
+  which leaves 0.2 ns for the rest of the tree at those registers.
+* ``rtn_data`` and the ring inputs, about 50 cells (see Inputs against ``clk_rx``).
+* Shift. The scan input hold of ``sg13g2_sdfrbpq_1`` is negative and its clock-to-output at the
+  fast corner is about 0.12 ns, so a chain link needs no buffer while the local skew stays
+  under about 0.07 ns. The chains are ordered by placement so that links join neighbours.
+* Capture. All groups share the edge, and the tree is balanced to 0.6 ns per group as in
+  functional mode.
+
+The hold-buffer area is reported per mode after routing and checked by our own script.
+
+FIFO to ``fail_flag``
+---------------------
+
+``fail_flag`` follows the FIFO output register by three core cycles (edges F1, F2 and F3 of the
+fail path), against the specification's limit of five. The path is checked by our own script
+on the netlist.
+
+Figures to be measured
+----------------------
+
+These figures cannot be derived now. They are filled in from the runs and reported in the runs
+table and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Source
+   * - Cell count and cell area after scan insertion
+     - synthesis and scan insertion, to be measured
+   * - Core side, die side and utilization
+     - floorplan at RTL freeze, to be measured
+   * - Flip-flops per group and chain lengths
+     - scan insertion, to be measured
+   * - Setup and hold slack per mode and corner
+     - sign-off timing, to be measured
+   * - Insertion delay, skew and ``pat_clk`` tap lead
+     - clock tree, to be measured
+   * - Hold-buffer area per mode
+     - routed database, to be measured
+   * - Workload power and IR drop, functional and shift
+     - sign-off power and IR, to be measured
