@@ -118,11 +118,11 @@ asserted at any time, in the middle of any transfer.
      - Not affected
    * - ``rst_core_n``
      - All registers of the core domain (configuration registers to their reset values), the
-       running pattern, the delay line, the read side of the receive FIFO, receive valid, the
-       fail-map pipeline and the self-test result. The crossing toward the ring is cleared: a
-       ring request pending in the core is dropped.
+       running pattern, the delay line, the receive FIFO as a whole (both sides), receive valid,
+       the fail-map pipeline and the self-test result. A ring request that reaches the core while
+       it is in reset is answered *refused*.
      - SRAM contents, except a word whose write was in flight, which may hold the old or the new
-       value. The receive write side and the ring frame keep running.
+       value. The ring frame keeps running.
    * - ``rst_rx_n``
      - The FIFO as a whole (both sides), and receive valid.
      - The pattern, which continues; compares and fail-map updates stop until ``LATENCY`` is

@@ -41,19 +41,19 @@ sdc = ["flow/constraints/ovada.sdc"]
 # SRAM bench models with stuck-at injection for the self-test runs
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "tb/models/bench_sram_array.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_1024x16_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_1P_1024x16_c2_bm_bist.v", "tb/models/bench_sram_array.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v", "tb/models/bench_sram_array.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/bench_sram_array.v"]
 
 [power]
 workload = "test=workload"
