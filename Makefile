@@ -20,6 +20,7 @@ lint:
 	  $(wildcard tb/models/*.v) $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 
 include flow/flow.mk
+PLACED_ODB := build/flow/3_2_place.odb
 
 # Sign-off checks that need only the sources
 signoff-ci:
@@ -30,7 +31,7 @@ early: $(PLACED_ODB)
 	signoff run signoff/ovada.toml -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
 floorplan-check: $(PLACED_ODB)
-	openroad -exit -no_init -threads $(JOBS) scripts/check_floorplan.tcl -log build/flow/check_floorplan.log
+	ODB=$(PLACED_ODB) openroad -exit -no_splash -threads $(JOBS) scripts/check_floorplan.tcl | tee build/flow/check_floorplan.log
 
 # The CI test command
 ci: signoff-ci place floorplan-check early

@@ -10,7 +10,7 @@
 // to DELAY_DEPTH - 1 reads an entry other than the one being written.
 
 module delay_line #(
-    parameter DELAY_DEPTH = 32
+    parameter DELAY_DEPTH = 48
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,6 +1,6 @@
 // Fail capture: receive FIFO, delay line, compare and fail map
 module fail_capture #(
-    parameter DELAY_DEPTH = 32
+    parameter DELAY_DEPTH = 48
 ) (
     input  wire         clk_fail,
     input  wire         clk_delay,

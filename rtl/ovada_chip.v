@@ -1,7 +1,7 @@
 // Chip top: the pad ring around the core
 
 module ovada_chip #(
-    parameter DELAY_DEPTH = 32
+    parameter DELAY_DEPTH = 48
 ) (
     output [19:0] pat_addr,
     output [15:0] pat_data,

@@ -1,7 +1,7 @@
 // Core below the pad ring: clocking, register ring, pattern generator and fail capture
 
 module ovada_core #(
-    parameter DELAY_DEPTH = 32
+    parameter DELAY_DEPTH = 48
 ) (
     input         clk_core,
     input         rst_core_n,

@@ -6,7 +6,7 @@
 // changes.
 
 module register_file #(
-    parameter DELAY_DEPTH = 32
+    parameter DELAY_DEPTH = 48
 ) (
     input             clk,
     input             rst_n,

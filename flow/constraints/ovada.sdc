@@ -1,0 +1,191 @@
+# Ovada-ALPG chip constraints, all modes
+
+# Mode
+# Sign-off sets SIGNOFF_MODE to func, mbist, shift or capture. The flow's own stages leave it unset
+# and run with test_mode and scan_en free, so that placement and repair see the functional and the
+# capture paths in one session. Shift adds only group clocks over the same paths and is left to
+# sign-off and to the stages after the scan chains are stitched.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+if {$mode ni {func mbist shift capture flow}} {
+    error "unknown mode $mode"
+}
+set asynchronous [expr {$mode in {func mbist flow}}]
+
+set_units -time ns -capacitance pF
+
+# Core clock
+create_clock -name clk_core -period 10.0 [get_ports clk_core]
+
+# Forwarded pattern clock
+# The gate in front of the pad is a latch and an AND, so the clock is declared combinational to keep
+# its source latency on the clock arc and off the enable register. In shift the gate holds the pin
+# low and no port is timed against it.
+create_generated_clock -name pat_clk -source [get_ports clk_core] -divide_by 1 -combinational \
+    [get_ports pat_clk]
+
+# Receive and ring clocks
+# In scan mode both domains run on group clocks through their clock muxes, and the pins clock nothing.
+if {$asynchronous} {
+    create_clock -name clk_rx -period 10.0 [get_ports clk_rx]
+    create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+}
+
+# Shift group clocks
+# Group g's gate opens on every fourth clk_core edge, starting g cycles after group 0, so its clock
+# has a 40 ns period, rises at 10 g ns and falls 5 ns later with the clk_core pulse it passes.
+# Declared combinational for the same reason as pat_clk.
+if {$mode eq "shift"} {
+    foreach group {0 1 2 3} {
+        set first [expr {2 * $group + 1}]
+        # Group clock at its gate's output, found by the gate's instance name
+        create_generated_clock -name clk_grp$group -source [get_ports clk_core] -combinational \
+            -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] \
+            [get_pins *u_grp_gate${group}?u_icg/GCLK]
+    }
+}
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode pins
+# test_mode and scan_en are static, so each sign-off mode holds them: functional 00, memory
+# self-test 01 and scan 10, with scan_en high only in shift. Outside scan mode scan_en has no effect.
+set mode_pins [dict create \
+    func    {test_mode[1] 0 test_mode[0] 0 scan_en 0} \
+    mbist   {test_mode[1] 0 test_mode[0] 1 scan_en 0} \
+    shift   {test_mode[1] 1 test_mode[0] 0 scan_en 1} \
+    capture {test_mode[1] 1 test_mode[0] 0 scan_en 0}]
+if {[dict exists $mode_pins $mode]} {
+    foreach {port value} [dict get $mode_pins $mode] {
+        # The mode's value of a static pin
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
+# Board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl
+
+set pattern_outputs [get_ports {pat_addr[*] pat_strobe[*]}]
+set data_outputs [get_ports {pat_data[*]}]
+set returned_data [get_ports {rtn_data[*]}]
+set ring_inputs [get_ports {ring_sdi ring_load}]
+set static_inputs [get_ports {test_mode[*] scan_en rst_core_n rst_rx_n rst_ring_n}]
+
+# Pattern outputs and fail status
+if {$mode ne "shift"} {
+    set outside [at_mean_arrival pat_clk]
+    set_output_delay {*}$outside -max 4.5 [concat $pattern_outputs $data_outputs [get_ports fail_flag]]
+    set_output_delay {*}$outside -min 0.0 [concat $pattern_outputs $data_outputs [get_ports fail_flag]]
+}
+
+# Returned data
+if {$asynchronous} {
+    set outside [at_mean_arrival clk_rx]
+    set_input_delay {*}$outside -max 4.5 $returned_data
+    set_input_delay {*}$outside -min 0.0 $returned_data
+} elseif {$mode eq "capture"} {
+    set outside [at_mean_arrival clk_core]
+    set_input_delay {*}$outside -max 4.5 $returned_data
+    set_input_delay {*}$outside -min 0.0 $returned_data
+}
+
+# Register ring
+if {$asynchronous} {
+    set outside [at_mean_arrival ring_clk]
+    set_input_delay {*}$outside -max 20.0 $ring_inputs
+    set_input_delay {*}$outside -min 0.0 $ring_inputs
+    set_output_delay {*}$outside -max 20.0 [get_ports ring_sdo]
+    set_output_delay {*}$outside -min 0.0 [get_ports ring_sdo]
+} elseif {$mode eq "capture"} {
+    # In capture the ring runs on a group clock, and ring_sdo is strobed against the forwarded clock
+    # like every other output, because the output pad alone takes most of a core period at 10 pF.
+    set outside [at_mean_arrival clk_core]
+    set_input_delay {*}$outside -max 5.0 $ring_inputs
+    set_input_delay {*}$outside -min 0.0 $ring_inputs
+    set outside [at_mean_arrival pat_clk]
+    set_output_delay {*}$outside -max 4.5 [get_ports ring_sdo]
+    set_output_delay {*}$outside -min 0.0 [get_ports ring_sdo]
+}
+
+# Static control and reset pins
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 5.0 $static_inputs
+set_input_delay {*}$outside -min 0.0 $static_inputs
+
+# Scan pins in shift
+# Chain c shifts in on rtn_data[c] and out on pat_data[c], in group c / 4. The address and strobe
+# registers are in group 3, the ring in group 3, and the phase marker on fail_flag runs on clk_core.
+if {$mode eq "shift"} {
+    foreach group {0 1 2 3} {
+        set low [expr {4 * $group}]
+        set scan_in {}
+        set scan_out {}
+        foreach bit [list $low [expr {$low + 1}] [expr {$low + 2}] [expr {$low + 3}]] {
+            lappend scan_in [get_ports "rtn_data\[$bit\]"]
+            lappend scan_out [get_ports "pat_data\[$bit\]"]
+        }
+        set outside [at_mean_arrival clk_grp$group]
+        set_input_delay {*}$outside -max 4.5 $scan_in
+        set_input_delay {*}$outside -min 0.0 $scan_in
+        set_output_delay {*}$outside -max 4.5 $scan_out
+        set_output_delay {*}$outside -min 0.0 $scan_out
+
+        # The tester times scan-in from the clk_core pad, not from the group gate. A second hold bound
+        # counts from the gate's clock edge with its source latency taken as already included, so the
+        # delay from the pad through the gate gives scan-in hold no credit.
+        set_input_delay -clock clk_grp$group -source_latency_included -min 0.0 -add_delay $scan_in
+    }
+    set outside [at_mean_arrival clk_grp3]
+    set_output_delay {*}$outside -max 4.5 $pattern_outputs
+    set_output_delay {*}$outside -min 0.0 $pattern_outputs
+    set_input_delay {*}$outside -max 5.0 $ring_inputs
+    set_input_delay {*}$outside -min 0.0 $ring_inputs
+    set_output_delay {*}$outside -max 4.5 [get_ports ring_sdo]
+    set_output_delay {*}$outside -min 0.0 [get_ports ring_sdo]
+    set outside [at_mean_arrival clk_core]
+    set_output_delay {*}$outside -max 4.5 [get_ports fail_flag]
+    set_output_delay {*}$outside -min 0.0 [get_ports fail_flag]
+}
+
+# Crossings
+# Only the receive FIFO's Gray pointers and words, the ring request and acknowledge toggles with
+# the words they qualify, and the resets cross between the three asynchronous clocks. Each is
+# bounded by one core period, which keeps a Gray pointer's bits within one write cycle of each other
+# and is far below the two synchronizer cycles that a word waits before it is read. Hold has no
+# meaning between unrelated clocks.
+if {$asynchronous} {
+    foreach {launch capture} {clk_rx clk_core clk_core clk_rx ring_clk clk_core clk_core ring_clk} {
+        # One core period between the two clocks
+        set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        # No hold between unrelated clocks
+        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}
+
+# Reset pins
+# Outside scan mode the three reset pins are asynchronous and reach only their synchronizers'
+# first stages and the phase counter's clear, so they are bounded to one core period, not timed
+# against a clock edge, and have no hold check. In scan mode they are ordinary synchronous
+# inputs through the reset muxes and keep their input delays.
+if {$asynchronous} {
+    set reset_pins [get_ports {rst_core_n rst_rx_n rst_ring_n}]
+    # Asynchronous reset pins, bounded to one core period
+    set_max_delay 10.0 -ignore_clock_latency -from $reset_pins
+    # No hold check on an asynchronous pin
+    set_false_path -hold -from $reset_pins
+}

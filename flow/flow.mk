@@ -1,0 +1,75 @@
+# Flow from RTL to placement, included by the top Makefile
+
+NUM_CORES ?= 4
+FLOW_BUILD := build/flow
+FLOW_SCRIPTS := flow/scripts
+ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ovada_chip/base
+FLOW_ENV := FLOW_DIR=$(abspath flow) RESULTS=$(abspath $(FLOW_BUILD)) NETLIST=$(abspath $(FLOW_BUILD)/1_synth.v)
+OPENROAD_RUN := openroad -exit -no_splash -threads $(NUM_CORES)
+TIMING_MODES := func capture
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SDC_FILES := $(wildcard flow/constraints/*.sdc)
+STAGE_COMMON := $(FLOW_SCRIPTS)/load.tcl
+
+.PHONY: synth floorplan global_place place FORCE
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_3_pdn.odb
+global_place: $(FLOW_BUILD)/3_1_gpl.odb
+place: $(foreach mode,$(TIMING_MODES),$(FLOW_BUILD)/3_2_place_$(mode).rpt) $(FLOW_BUILD)/3_2_place.png
+
+# Content stamps
+# A stage reruns when the hash of its inputs changes, never for a newer date alone. The hash file is
+# recomputed on every call and replaced only when it differs, and each stage depends on it.
+# $(1) stamp name, $(2) input files
+define content_stamp
+$(FLOW_BUILD)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "threads $(NUM_CORES)"; for file in $(2); do echo "$$$$file"; cat "$$$$file"; done; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk))
+$(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/1_synth.v $(STAGE_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl))
+$(eval $(call content_stamp,scan,$(FLOW_BUILD)/2_1_floorplan.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan.tcl))
+$(eval $(call content_stamp,pdn,$(FLOW_BUILD)/2_2_scan.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/pdn.tcl))
+$(eval $(call content_stamp,gpl,$(FLOW_BUILD)/2_3_pdn.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/gpl.tcl $(SDC_FILES)))
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/3_1_gpl.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/place.tcl $(SDC_FILES)))
+$(eval $(call content_stamp,report,$(FLOW_BUILD)/3_2_place.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/report.tcl \
+    $(FLOW_SCRIPTS)/image.tcl $(SDC_FILES)))
+
+# Synthesis
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	    NUM_CORES=$(NUM_CORES) do-yosys-canonicalize do-yosys > $(FLOW_BUILD)/logs/1_synth.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	tail -n 80 $(ORFS_WORK)/reports/ihp-sg13g2/ovada_chip/base/synth_stat.txt > $(FLOW_BUILD)/1_synth_stat.txt
+
+# Our own OpenROAD stages
+# $(1) stage database, $(2) script, $(3) stamp
+define openroad_stage
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(3).hash
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(FLOW_ENV) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call openroad_stage,2_1_floorplan,floorplan,floorplan))
+$(eval $(call openroad_stage,2_2_scan,scan,scan))
+$(eval $(call openroad_stage,2_3_pdn,pdn,pdn))
+$(eval $(call openroad_stage,3_1_gpl,gpl,gpl))
+$(eval $(call openroad_stage,3_2_place,place,place))
+
+# Reports at placement
+$(FLOW_BUILD)/3_2_place_%.rpt: $(FLOW_BUILD)/report.hash
+	$(FLOW_ENV) MODE=$* $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report.tcl > $@.log 2>&1 \
+	    || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+$(FLOW_BUILD)/3_2_place.png: $(FLOW_BUILD)/report.hash
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(FLOW_SCRIPTS)/image.tcl \
+	    > $(FLOW_BUILD)/logs/3_2_place_image.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/3_2_place_image.log; exit 1; }

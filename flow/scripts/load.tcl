@@ -1,0 +1,95 @@
+# Technology, libraries and corners shared by every stage
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_1024x16_c2_bm_bist
+    RM_IHPSG13_2P_1024x32_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+
+proc stage_error {message} {
+    puts "Error: $message"
+    exit 1
+}
+
+# Physical views
+proc read_views {} {
+    global platform_dir sram_dir sram_masters
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    read_lef $platform_dir/lef/sg13g2_io.lef
+    read_lef $platform_dir/lef/bondpad_70x70.lef
+    foreach master $sram_masters {
+        read_lef $sram_dir/lef/$master.lef
+    }
+}
+
+# Liberty at the slow and fast corners, or at one of them
+proc read_timing_views {{corners {slow fast}}} {
+    global platform_dir sram_dir sram_masters
+    set views {
+        slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+        fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        lassign [dict get $views $corner] cells pads sram_corner
+        read_liberty -corner $corner $platform_dir/lib/$cells.lib
+        read_liberty -corner $corner $platform_dir/lib/$pads.lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner.lib
+        }
+    }
+}
+
+proc load_stage {odb {corners {slow fast}}} {
+    read_timing_views $corners
+    read_db $odb
+}
+
+# Constraints of one mode; an unset mode leaves test_mode and scan_en free
+# A name in the SDC that matches nothing is only a warning to OpenSTA, so the stage stops on it.
+proc read_constraints {{mode ""}} {
+    if {$mode ne ""} {
+        set ::SIGNOFF_MODE $mode
+    }
+    tee -variable messages [list read_sdc $::env(FLOW_DIR)/constraints/ovada.sdc]
+    if {[regexp {STA-0(349|350|351|352|353)|not found} $messages]} {
+        stage_error "a constraint matches nothing"
+    }
+}
+
+# Unconstrained endpoints, unclocked registers, loops and generated-clock faults stop the stage.
+# Registers with two clocks are listed but allowed, because OpenSTA's clock network ignores the
+# case analysis on the clock muxes' selects while the timing itself honours it. The pat_clk port
+# is the source of its own generated clock and needs no output delay. Until the chains are
+# stitched, the scan flops' SCD and SCE pins are open and are the only endpoints let pass.
+proc check_constraints {} {
+    tee -variable report {check_setup -verbose}
+    set section ""
+    set faults 0
+    foreach line [split $report "\n"] {
+        if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb section]} {
+            if {[string match "*with multiple clocks" $section]} {
+                set section ""
+            }
+            continue
+        }
+        set item [string trim $line]
+        if {$section eq "" || $item eq ""} continue
+        if {[string match "*unconstrained endpoint*" $section] && [regexp {/SC[DE]$} $item]} continue
+        if {$item eq "pat_clk"} continue
+        puts "Error: $section: $item"
+        incr faults
+    }
+    if {$faults > 0} {
+        stage_error "check_setup reports $faults faults"
+    }
+}
+
+proc set_wire_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+}

@@ -1,0 +1,322 @@
+# Floorplan and scan rules on a placed database
+# Usage: openroad -exit -no_splash scripts/check_floorplan.tcl  (ODB defaults to build/flow/3_2_place.odb)
+
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/3_2_place.odb"}]
+if {![file exists $odb]} {
+    puts "FLOORPLAN FAIL: no database $odb"
+    exit 1
+}
+read_db $odb
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+proc pass {message} {
+    puts "PASS $message"
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / $dbu}]
+}
+
+# Targets
+set utilization_target 53.0
+set utilization_tolerance 3.0
+set keepout_side 200.0
+set expected_orientation {
+    u_bitmap0 MX u_bitmap1 MX u_bitmap2 R0 u_bitmap3 R0
+    u_row_counters MX u_column_counters MX
+    u_descriptor_ram R0 u_x_scramble_ram R0 u_y_scramble_ram R0 u_topology_ram R0
+}
+set plain_register_patterns {*stage1 *stage2 *u_clocking?phase*}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set keepout_x1 [expr {$core_x0 + round($keepout_side * $dbu)}]
+set keepout_y1 [expr {$core_y0 + round($keepout_side * $dbu)}]
+
+# Square die and core
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+set core_w [um [$core dx]]
+set core_h [um [$core dy]]
+if {abs($die_w - $die_h) > 0.01 || abs($core_w - $core_h) > 3.78} {
+    fail [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, not square" $die_w $die_h $core_w $core_h]
+} else {
+    pass [format "outline: die %.2f um, core %.2f um square" $die_w $core_w]
+}
+
+# Keep-out
+set blocked 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $core_x0 && [$box yMin] <= $core_y0 &&
+        [$box xMax] >= $keepout_x1 && [$box yMax] >= $keepout_y1} {
+        set blocked 1
+    }
+}
+if {!$blocked} {
+    fail "keep-out: no hard placement blockage covers the southwest 200 x 200 um"
+}
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        lappend routing_layers [$layer getName]
+    }
+}
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $core_x0 && [$box yMin] <= $core_y0 && [$box xMax] >= $keepout_x1 && [$box yMax] >= $keepout_y1} {
+        lappend obstructed [[$box getTechLayer] getName]
+    }
+}
+foreach layer $routing_layers {
+    if {$layer ni $obstructed} {
+        fail "keep-out: no routing obstruction on $layer"
+    }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $keepout_x1 && [$box xMax] > $core_x0 && [$box yMin] < $keepout_y1 && [$box yMax] > $core_y0} {
+        incr intruders
+        if {$intruders <= 5} {
+            puts "  in the keep-out: [$inst getName]"
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire xMin] < $keepout_x1 && [$wire xMax] > $core_x0 && [$wire yMin] < $keepout_y1 && [$wire yMax] > $core_y0} {
+                incr intruders
+                puts "  supply shape of [$net getName] in the keep-out"
+            }
+        }
+    }
+}
+if {$intruders > 0} {
+    fail "keep-out: $intruders cells or supply shapes inside it"
+} elseif {$blocked && [llength $obstructed] >= [llength $routing_layers]} {
+    pass "keep-out: blocked for placement and on all [llength $routing_layers] routing layers, empty"
+}
+
+# Pad sides
+# The side of a pad is the die edge nearest to its centre.
+proc side_of {inst} {
+    global die
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set distances [list N [expr {[$die yMax] - $y}] S [expr {$y - [$die yMin]}] \
+        E [expr {[$die xMax] - $x}] W [expr {$x - [$die xMin]}]]
+    set best ""
+    foreach {side distance} $distances {
+        if {$best eq "" || $distance < $nearest} {
+            set best $side
+            set nearest $distance
+        }
+    }
+    return $best
+}
+
+proc wanted_side {port} {
+    switch -glob -- $port {
+        pat_addr* { return N }
+        pat_data* - pat_strobe* - pat_clk { return E }
+        rtn_data* { return W }
+        default { return S }
+    }
+}
+
+set wrong_side 0
+set signal_pads 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pad ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad"} {
+            set pad [$iterm getInst]
+        }
+    }
+    if {$pad eq ""} {
+        fail "pads: port $port reaches no pad"
+        continue
+    }
+    incr signal_pads
+    if {[side_of $pad] ne [wanted_side $port]} {
+        fail "pads: $port is on side [side_of $pad], wanted [wanted_side $port]"
+        incr wrong_side
+    }
+}
+set supply_count [dict create]
+set south_pads {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_IOPad* $master]} continue
+    set side [side_of $inst]
+    dict incr supply_count "$side $master"
+    if {$side eq "S"} {
+        lappend south_pads [list [[$inst getBBox] xMin] $master]
+    }
+}
+set supply_rule {
+    N {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
+    E {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
+    W {sg13g2_IOPadVdd 2 sg13g2_IOPadVss 2 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0}
+    S {sg13g2_IOPadVdd 2 sg13g2_IOPadVss 2 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
+}
+dict for {side rule} $supply_rule {
+    dict for {master count} $rule {
+        set found [expr {[dict exists $supply_count "$side $master"] ? [dict get $supply_count "$side $master"] : 0}]
+        if {$found != $count} {
+            fail "pads: $found $master on side $side, wanted $count"
+            incr wrong_side
+        }
+    }
+}
+set westmost [lmap entry [lrange [lsort -integer -index 0 $south_pads] 0 1] {lindex $entry 1}]
+if {$westmost ne {sg13g2_IOPadAnalog sg13g2_IOPadAnalog}} {
+    fail "pads: the two westmost south pads are $westmost, not the reserved analog pads"
+    incr wrong_side
+}
+set pad_total 0
+dict for {key count} $supply_count {
+    incr pad_total $count
+}
+if {$pad_total != 89 || $signal_pads != 69} {
+    fail "pads: $pad_total pads and $signal_pads signal pads, wanted 89 and 69"
+    incr wrong_side
+}
+if {$wrong_side == 0} {
+    pass "pads: 89 pads, 69 signal pads on their sides, supplies per side, reserved pads at the south-west"
+}
+
+# Macros
+set macro_area 0.0
+set macro_faults 0
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macro_count
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+    set role ""
+    dict for {pattern orientation} $expected_orientation {
+        if {[string match "*${pattern}?u_macro" [$inst getName]]} {
+            set role $pattern
+            set wanted $orientation
+        }
+    }
+    if {$role eq ""} {
+        fail "macros: [$inst getName] has no expected place"
+        incr macro_faults
+        continue
+    }
+    if {[$inst getOrient] ne $wanted} {
+        fail "macros: $role is [$inst getOrient], wanted $wanted"
+        incr macro_faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macros: $role lies outside the core"
+        incr macro_faults
+    }
+    if {$role in {u_bitmap0 u_bitmap1} && [$box yMin] != $core_y0} {
+        fail "macros: $role is not on the core's south edge"
+        incr macro_faults
+    }
+}
+if {$macro_count != 10} {
+    fail "macros: $macro_count macros, wanted 10"
+    incr macro_faults
+}
+if {$macro_faults == 0} {
+    pass "macros: 10 macros in the core, bitmap 0 and 1 on the south edge, orientations as planned"
+}
+
+# Utilization
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master isFiller] || [$master getType] ne "CORE"} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set usable [expr {$core_w * $core_h - $keepout_side * $keepout_side}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $usable}]
+set message [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), target %.0f%% within %.0f points" \
+    $utilization $cell_area $macro_area $usable $utilization_target $utilization_tolerance]
+if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fail $message
+} else {
+    pass $message
+}
+
+# Scan replacement
+set plain {}
+set scan 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        incr scan
+    } elseif {[string match sg13g2_df* $master]} {
+        set allowed 0
+        foreach pattern $plain_register_patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set allowed 1
+            }
+        }
+        if {!$allowed} {
+            lappend plain [$inst getName]
+        }
+    }
+}
+if {[llength $plain] > 0} {
+    fail "scan: [llength $plain] plain flip-flops outside the synchronizers and the phase counter, first [lindex $plain 0]"
+} elseif {$scan == 0} {
+    fail "scan: no scan flip-flops"
+} else {
+    pass "scan: $scan scan flip-flops; only synchronizer stages and the phase counter are plain"
+}
+puts "NOTE chains: not stitched yet in this flow, so chain count and grouping are not checked here"
+
+# Routing layers
+set tech [ord::get_db_tech]
+set top_signal [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+if {$top_signal ne "Metal5"} {
+    fail "layers: signal routing reaches $top_signal, wanted Metal5 at most"
+}
+set supply_layers {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} {
+                lappend supply_layers [[$wire getTechLayer] getName]
+            }
+        }
+    }
+}
+set supply_layers [lsort -unique $supply_layers]
+if {[lsort $supply_layers] ne [lsort {Metal1 Metal5 TopMetal1 TopMetal2}]} {
+    fail "layers: the grid uses $supply_layers, wanted Metal1, Metal5, TopMetal1 and TopMetal2"
+} elseif {$top_signal eq "Metal5"} {
+    pass "layers: signals up to $top_signal, grid on $supply_layers"
+}
+
+if {$failures > 0} {
+    puts "FLOORPLAN FAIL: $failures rules broken"
+    exit 1
+}
+puts "FLOORPLAN PASS"
