@@ -4,7 +4,7 @@ SHELL := /bin/bash
 JOBS ?= 4
 export NUM_CORES ?= $(JOBS)
 
-.PHONY: all cases lint check-ci signoff-ci early floorplan-check ci signoff clean
+.PHONY: all cases lint signoff-ci early floorplan-check ci signoff clean picture
 
 all: place
 
@@ -42,3 +42,7 @@ signoff: place
 
 clean:
 	rm -rf build/*
+
+# Layout picture committed under runs/
+picture: $(PLACED_ODB)
+	ODB=$(PLACED_ODB) PICTURE=runs/placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
