@@ -131,8 +131,11 @@ finding. A check marked open has not run yet.
      - Scan-in hold was checked against an internal clock point instead of the ``clk_core``
        pad, which hides the insertion delay from the pad to the group gates.
      - medium
-     - The scan-pin delays are referred to the ``clk_core`` pad in the shift-mode constraints.
-     - first full layout pass: scan-in hold in ``shift`` (open)
+     - Open. The sign-off timer refers port budgets to the registers' mean clock arrival and
+       does not take ``-source_latency_included``, so the shift constraints cannot refer scan-in to
+       the pad. A script of our own will time scan-in hold from the ``clk_core`` pad once the tree
+       exists, with the margin that the group gates' insertion delay takes away.
+     - first full layout pass: own scan-in hold check from the pad (open)
    * - S3
      - The tester cannot see the shift phase, and the phase after capture was undefined.
      - medium
