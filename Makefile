@@ -4,7 +4,7 @@ SHELL := /bin/bash
 JOBS ?= 4
 export NUM_CORES ?= $(JOBS)
 
-.PHONY: all cases lint signoff-ci early floorplan-check ci signoff clean picture
+.PHONY: all cases lint signoff-ci early floorplan-check reset-check ci signoff clean picture
 
 all: place
 
@@ -33,8 +33,11 @@ early: $(PLACED_ODB)
 floorplan-check: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) openroad -exit -no_splash -threads $(JOBS) scripts/check_floorplan.tcl | tee build/flow/check_floorplan.log
 
+reset-check: $(PLACED_ODB)
+	ODB=$(PLACED_ODB) openroad -exit -no_splash scripts/check_async_resets.tcl | tee build/flow/check_async_resets.log
+
 # The CI test command
-ci: signoff-ci place floorplan-check early
+ci: signoff-ci place floorplan-check reset-check early
 
 # Full sign-off from a clean checkout
 signoff: place

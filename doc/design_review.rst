@@ -126,7 +126,8 @@ finding. A check marked open has not run yet.
      - medium
      - Every domain uses its synchronized reset synchronously, and registers on SRAM address
        and data pins have no reset.
-     - ``test=resets``
+     - ``test=resets``; the reset check on the placed netlist (only the phase counter keeps a
+       live asynchronous clear)
    * - S2
      - Scan-in hold was checked against an internal clock point instead of the ``clk_core``
        pad, which hides the insertion delay from the pad to the group gates.
