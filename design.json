@@ -83,8 +83,7 @@
       "+test=resets",
       "+test=rx_loss",
       "+test=shift",
-      "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

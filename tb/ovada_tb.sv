@@ -696,6 +696,23 @@ module ovada_tb;
         ring_flush();
     endtask
 
+    // Table read-back
+    // Every table word that the case wrote must read back as written, also once the fail map
+    // holds data, so that no other memory answers for a table address.
+    task automatic check_tables_read_back(string label);
+        for (int k = 0; k < prog_count; k++) begin
+            logic [15:0] address;
+            logic [31:0] data;
+            address = prog_words[k][47:32];
+            data = prog_words[k][31:0];
+            if (address >= 16'h0200 && address < 16'h0400)
+                reg_check(address, data, 32'hFFFF_FFFF, label);
+            else if (address >= 16'h0400 && address < 16'h1000)
+                reg_check(address, data, 32'h0000_FFFF, label);
+        end
+        ring_flush();
+    endtask
+
     task automatic run_loaded_case(int row_threshold = -1, int column_threshold = -1);
         logic [31:0] fail_count;
         string       label;
@@ -988,6 +1005,7 @@ module ovada_tb;
         read_identity();
         calibrate();
         run_case("workload");
+        check_tables_read_back("workload tables after the fail map filled");
 
         // Throughput over the span of the pattern
         vectors_per_cycle = 0.0;
