@@ -42,7 +42,8 @@ finding. A check marked open has not run yet.
      - medium
      - Reset synchronizers and the phase counter stay off the chains. In scan mode each reset
        comes from its pin after the synchronizer.
-     - ``test=shift``
+     - floorplan check at placement: synchronizer stages and the phase counter stay plain
+       flip-flops (passes, run P3); scan flush on the final netlist: first full layout pass (open)
    * - R4
      - In a Y-fast march failing every read, port A reads the row-counter word that port B
        writes at the same edge on 1022 of 1024 reads. The macro does not define that case and
@@ -77,7 +78,7 @@ finding. A check marked open has not run yet.
        clocks on the south.
      - low
      - ``clk_rx`` is the south pad nearest the west side, beside the reserved pads.
-     - first full layout pass: floorplan check of pad sides (open)
+     - floorplan check of pad sides (passes at placement, run P3)
    * - R9
      - After a self-test ``BIST_EN`` stays high, so a ring table write is dropped and a read
        returns stale data, both with good status.
@@ -89,7 +90,7 @@ finding. A check marked open has not run yet.
        8 + ``L`` + 4 cycles) meets a live update.
      - low
      - A pattern counts as running until its last compared vector has retired from the map.
-     - ``test=failmap``
+     - ``test=workload`` (a map read loaded right after the last vector)
    * - R11
      - A FIFO start offset of 3 lets the write side see eight words and flag a false overflow.
        ``L`` = 0 reads the entry being written.
@@ -119,7 +120,8 @@ finding. A check marked open has not run yet.
      - No change. The estimate moves by half with synthesis settings, the outline is fixed from
        the frozen netlist so a larger netlist makes a larger die, and ``DELAY_DEPTH`` is set to
        bring the count nearest 30,000.
-     - every synthesis: cell count against the estimate in the runs table (open)
+     - cell count at every synthesis, in the runs table (depth sweep S16, S32, S48)
+
    * - S1
      - An asynchronous core reset just before a clock edge clears the address flops at once
        while the enable register still captures 1, so a wrong SRAM word is written.
