@@ -181,11 +181,15 @@ def loops_short():
         element('w1', mode='hold', loop0_begin=True),
         element('r1', mode='step_once', compare=True, loop0_end=True, loop0_count=3),
         element('r1', mode='hold', compare=True, loop0_begin=True, loop0_end=True, loop0_count=2),
+        # Three one-vector elements replayed from the loop registers, with a count above three
+        element('w1', mode='hold', loop0_begin=True),
+        element('r1', mode='hold', compare=True),
+        element('r1', mode='step_once', compare=True, loop0_end=True, loop0_count=5),
         element('r1 w0', down=True, compare=True, loop1_end=True, loop1_count=1, last=True),
     )
     case.identity_tables()
     case.fill_topology(seed=0x1E2D)
-    case.expected = {FAIL_COUNT: 0, VECTOR_COUNT: 8 + 2 * (16 + 8 + 3 + 8)}
+    case.expected = {FAIL_COUNT: 0, VECTOR_COUNT: 8 + 2 * (16 + 8 + 3 + 18 + 8)}
     return case
 
 

@@ -1007,6 +1007,10 @@ module ovada_tb;
         run_case("workload");
         check_tables_read_back("workload tables after the fail map filled");
 
+        // Table and register writes must leave the fail map as the pattern left it.
+        send_prog();
+        check_results(-1, -1);
+
         // Throughput over the span of the pattern
         vectors_per_cycle = 0.0;
         if (vectors_seen.size() > 0) begin
