@@ -1,6 +1,8 @@
 Runs
 ====
 
+Mutant runs are recorded in `Mutants <mutants.rst>`_.
+
 Figures at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty, from
 estimated placement parasitics. Clocks are ideal before the tree. Overflow and DRC count wait for
 routing.

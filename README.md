@@ -28,6 +28,7 @@ the open items stand in `signoff/pending`.
 | Standard cells | about 30,000 (sign-off ceiling 90,000) | 23,285 synthesized (21,215 logic), 25,206 placed with repair buffers | S48, f8f9217 |
 | `DELAY_DEPTH` | 16 to 48, planned 32 | 48, nearest the cell estimate | S16/S32/S48 |
 | Core utilization | 53%, fixed at RTL freeze | 51.3% of the core less the keep-out (core 2,139.84 um, die 2,865.6 um) | P3, f8f9217 |
+| Bench and mutants | bench passes on the RTL; 85% of 30 mutants, 70% of 20 in control | bench 10 of 10 runs pass; control mutants pass; all-module mutants 25 of 30 (83.3%), listed open | M3 |
 | Floorplan rules | keep-out, pad sides, macro orientation, layers | pass | P3, `make floorplan-check` |
 | Constraints, early sign-off | lock, sdc, constrained, exceptions | pass in func, mbist, shift, capture | P3, `signoff --early` |
 | Insertion delay, skew, IR drop, hold buffers, DRC, LVS | as the specification | not run (needs the clock tree and routing) | |
