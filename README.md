@@ -22,7 +22,7 @@ the open items stand in `signoff/pending`.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | 1 vector and 1 fail-map update per cycle | `bench_vectors_per_cycle` 1, `bench_updates_per_cycle` 1 (workload run, RTL) | `signoff --only design,bench`, this commit's bench |
+| Throughput | 1 vector and 1 fail-map update per cycle | `bench_vectors_per_cycle` 1, `bench_updates_per_cycle` 1 (workload run, RTL) | ae05f95, `signoff --only design,bench` |
 | Core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 10 ns | placed: func WNS -0.05 ns, TNS -0.05 ns; capture WNS -0.21 ns, TNS -6.73 ns (ideal clocks, forwarded clock estimated) | P3, f8f9217 |
 | Hold at placement | 0 ns | -0.61 ns (SRAM data inputs, ideal clocks; repaired after the tree) | P3, f8f9217 |
 | Standard cells | about 30,000 (sign-off ceiling 90,000) | 23,285 synthesized (21,215 logic), 25,206 placed with repair buffers | S48, f8f9217 |
