@@ -1,4 +1,4 @@
-# Timing ECO with the parasitics extracted from the routed database, one corner per session
+# Timing ECO with the parasitics extracted from the routed database, one hold corner per session
 # CORNER names the corner, STAGE_INPUT and STAGE_OUTPUT the databases, and EXTRACTION the slow
 # session of the round, which extracts the routed database and repairs setup and hold. The
 # typical and fast sessions repair hold on the same extraction. The changed nets get new global
@@ -11,34 +11,12 @@ load_stage $::env(RESULTS)/$::env(STAGE_INPUT).odb $corner
 set block [ord::get_db_block]
 
 # Extraction
-# The kit's OpenRCX rules, with the cut resistances of the kit's LEF. The capacitance is scaled
-# by 1.12 at the slow corner and 0.88 at the fast one, as sign-off's own extraction does, so that
-# repair and sign-off read the same wires.
-set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-dict for {layer ohms} $cut_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
 set spef_dir $::env(RESULTS)/eco
 set raw_spef $spef_dir/$::env(EXTRACTION).raw.spef
 if {$corner eq "slow"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    file mkdir $spef_dir
-    write_spef $raw_spef
+    extract_routed $raw_spef
 }
-set spef $spef_dir/$::env(STAGE_OUTPUT).spef
-set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-set in [open $raw_spef]
-set out [open $spef w]
-while {[gets $in line] >= 0} {
-    if {$line eq "*C_UNIT 1 PF"} {
-        set line "*C_UNIT $scale PF"
-    }
-    puts $out $line
-}
-close $in
-close $out
-read_spef -corner $corner $spef
+read_scaled_spef $raw_spef $spef_dir/$::env(STAGE_OUTPUT).spef $corner
 
 set existing [dict create]
 set numbered 0
@@ -65,6 +43,26 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # after the round moves, up to 0.09 ns of setup and 0.01 ns of hold on run F2's database.
 set setup_margin 0.1
 set hold_margin 0.05
+
+# Nets with little setup slack at the slow corner
+# The typical and fast sessions see no slow-corner setup slack, and in run G3 their hold repair
+# put delay cells on the ring_load branch in capture, ahead of its fan-out, where the slow corner
+# had no room for them (-0.42 ns). The slow session lists every net whose driver has less setup
+# slack than a delay cell's slow delay and the setup margin, and the later sessions keep hold
+# buffers off those nets while another place serves. A hold miss that only such a net can mend
+# is repaired on it in a second pass.
+set tight_slack 0.75
+set tight_file $spef_dir/$::env(EXTRACTION).tight_nets
+set tight_nets {}
+if {$corner ne "slow"} {
+    if {![file exists $tight_file]} {
+        stage_error "no list of tight nets $tight_file"
+    }
+    set in [open $tight_file]
+    set tight_nets [lsearch -all -inline -not [split [read $in] "\n"] {}]
+    close $in
+}
+
 foreach mode {func mbist capture shift} {
     read_constraints $mode
     set_propagated_clock [all_clocks]
@@ -76,13 +74,104 @@ foreach mode {func mbist capture shift} {
     # reached one pin of two (RSZ-0074).
     if {$corner eq "slow" && $mode eq "func"} {
         repair_design -slew_margin 10 -cap_margin 10
+
+        # Drivers of the over-limit pins
+        # repair_design judges a net by its Steiner estimate, so it leaves alone the nets whose
+        # routes detour around the SRAMs (19 over-limit nets found and none changed in run G3).
+        # Their drivers are made stronger here on the extracted routes. The pad pins' own limits
+        # lie below any board load and are left to sign-off's pad entries.
+        tee -variable report {report_check_types -max_slew -max_capacitance -violators -digits 4 -no_line_splits}
+        set drivers [dict create]
+        foreach line [split $report "\n"] {
+            if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name $driver] [get_full_name $net]
+            }
+        }
+        puts "Over-limit nets: [dict size $drivers]"
+
+        # Stronger drivers
+        # A buffer is sized up in place. Any other driver gets a buffer beside it that takes over the
+        # long net, so that only a short new net joins the two.
+        set upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+        set added [llength [get_cells -quiet electrical_*]]
+        dict for {driver net_name} $drivers {
+            set db_pin [sta::sta_to_db_pin [get_pins $driver]]
+            set inst [$db_pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $upsize $master]} {
+                replace_cell [$inst getName] [dict get $upsize $master]
+                puts "Sized up [$inst getName]: $master to [dict get $upsize $master] on $net_name"
+                continue
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            lassign [$db_pin getAvgXY] found x y
+            if {!$found} {
+                stage_error "no location for the pin $driver"
+            }
+            set name electrical_${added}_buffer
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
+            # insert_buffer may add a suffix to the name it is given
+            set buffers [get_cells -quiet ${name}*]
+            if {[llength $buffers] != 1} {
+                stage_error "no single buffer named $name* after insert_buffer"
+            }
+            set buffer [sta::sta_to_db_inst $buffers]
+            puts "Buffered $net_name after [$inst getName] ($master) with [$buffer getName]"
+            incr added
+        }
     }
     if {$corner eq "slow"} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
+        foreach path_end [find_timing_paths -path_delay max -slack_max $tight_slack -group_path_count 100000 \
+            -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend tight_nets [[$iterm getNet] getName]
+                }
+            }
+        }
+        repair_timing -hold -hold_margin $hold_margin
+    } else {
+        set protected {}
+        foreach name $tight_nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 1
+                lappend protected $net
+            }
+        }
+        repair_timing -hold -hold_margin $hold_margin
+        foreach net $protected {
+            $net setDoNotTouch 0
+        }
+        if {[sta::worst_slack_cmd min] < 0.0} {
+            puts "ECO $corner $mode: hold missed with the tight nets kept, repaired on them"
+            repair_timing -hold -hold_margin $hold_margin
+        }
     }
-    repair_timing -hold -hold_margin $hold_margin
     puts [format "ECO %s %s repaired: setup %.3f ns, hold %.3f ns (new wires unextracted)" $corner $mode \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+if {$corner eq "slow"} {
+    set tight_nets [lsort -unique $tight_nets]
+    set out [open $tight_file w]
+    puts $out [join $tight_nets "\n"]
+    close $out
+    puts "Nets with under $tight_slack ns of setup slack: [llength $tight_nets]"
 }
 
 # Hold buffers are named after the stage, so that their area is counted apart

@@ -93,6 +93,38 @@ proc check_constraints {} {
 # Clock nets are routed on Metal4 and Metal5 only, so their estimate takes Metal4's resistance,
 # a quarter of the platform's mixed clock figure. The platform gives Metal5 0.086 fF/um, while a
 # fit of routed lengths against the sign-off extraction gives about 0.18 fF/um (run S6).
+# Extraction of the routed database with the kit's OpenRCX rules and the cut resistances of the
+# kit's LEF, written once and read back scaled for each corner. The capacitance is scaled by 1.12
+# at the slow corner and 0.88 at the fast one, as sign-off's own extraction does.
+proc extract_routed {raw_spef} {
+    global platform_dir
+    set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+    dict for {layer ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    file mkdir [file dirname $raw_spef]
+    write_spef $raw_spef
+}
+
+proc read_scaled_spef {raw_spef spef corner {scale ""}} {
+    if {$scale eq ""} {
+        set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    }
+    set in [open $raw_spef]
+    set out [open $spef w]
+    while {[gets $in line] >= 0} {
+        if {$line eq "*C_UNIT 1 PF"} {
+            set line "*C_UNIT $scale PF"
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    read_spef -corner $corner $spef
+}
+
 proc set_wire_parasitics {} {
     global platform_dir
     source $platform_dir/setRC.tcl
