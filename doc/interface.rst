@@ -128,7 +128,8 @@ asserted at any time, in the middle of any transfer.
      - The pattern, which continues; compares and fail-map updates stop until ``LATENCY`` is
        written again.
    * - ``rst_ring_n``
-     - The frame, request and response registers, and the handshake as a whole. ``ring_sdo`` is 0.
+     - The frame (``ring_sdo`` is 0), the pending request and its stored status, and both
+       handshake toggles. The first ``ring_load`` after the reset returns status *no request*.
      - The core and the pattern. A request loaded before the reset may or may not be executed;
        its response is lost.
 
@@ -587,7 +588,9 @@ Scan
 ----
 
 In scan mode (``test_mode`` = 10) every flip-flop of the design is on one of sixteen scan chains,
-except the shift-phase counter, the reset synchronizers and the ``fail_flag`` pad register. Chain
+except the 27 plain flip-flops: the two stages of each of the twelve synchronizers (the three
+reset synchronizers and those of the receive FIFO and the ring handshake), the two bits of the
+shift-phase counter and the ``fail_flag`` pad register. Chain
 ``c`` shifts in from ``rtn_data[c]`` and out on ``pat_data[c]``, and its last register is the
 pad register of ``pat_data[c]``. The chains form four groups: group ``g`` holds chains
 ``4g`` to ``4g+3``.
@@ -597,8 +600,9 @@ advances on every ``clk_core`` rising edge, and group ``g`` shifts on the edges 
 counter read ``g`` before the edge. Each group therefore shifts at 25 MHz, on its own edge, 10 ns
 after the group before it. In scan mode ``fail_flag`` is 1 while the counter reads 0 or 1, so
 that the tester can tell which edge belongs to group 0: the marker rises after the edge that
-brought the counter to 0 and falls two edges later. In capture it stays 1. The counter is cleared by ``rst_core_n`` only, and holds its
-value in capture. ``scan_en`` may change only while the counter reads 0, that is after a whole
+brought the counter to 0 and falls two edges later. In capture it stays 1, because the counter
+holds at 0 there. The counter is cleared by ``rst_core_n`` only, at once and without a clock
+edge, and holds its value in capture. ``scan_en`` may change only while the counter reads 0, that is after a whole
 number of four-edge rounds. In capture every group takes the same ``clk_core`` edge.
 
 Every reset pin must be held high through shift and capture. The tester clears the phase
@@ -606,3 +610,238 @@ counter with ``rst_core_n`` before the first shift. In scan mode each domain's r
 straight from its pin, the receive and ring domains are clocked by the group clocks of their
 regions (group 0 and group 3), ``pat_clk`` is low in shift,
 and the SRAMs are disabled. Each chain's length is given in the integration notes.
+
+Concurrent requests
+-------------------
+
+This section lists every place where two requests can meet on one register, memory word or
+crossing, with the outcome, or with the rule that keeps them apart. Cycle numbers count core
+cycles. Cycle ``d`` is the cycle in which a ring request reaches the register file, which is
+two or three core cycles after the ``ring_load`` edge reaches the core. Cycle ``V`` is the last
+cycle in which a vector of a pattern is on the pins.
+
+Ring access while a pattern runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request is judged against the state of cycle ``d``, the same state that a read of ``STATUS`` in
+that cycle returns. While ``STATUS.running`` is 1 the outcomes are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - Read of any register
+     - *done*, with the register's value in cycle ``d``. All 32 bits come from that one cycle.
+   * - Write of ``CTRL`` with *stop*
+     - *done*. The sequencer issues its last operation in cycle ``d`` + 1. That vector and the
+       ones ahead of it (at most eight) still leave the pins and retire through the fail map.
+   * - Write of ``CTRL`` with no bit set
+     - *done*, no effect.
+   * - Write of ``CTRL`` with *start* or *clear map*, or with more than one bit
+     - *refused*.
+   * - Write of any other register, ``STATUS`` included
+     - *refused*, nothing changes. A FIFO error therefore cannot be cleared while a pattern runs.
+   * - Read or write of any memory window
+     - *refused*.
+
+No register, table or map word that the pattern uses can change from the ring while it runs, so
+the pattern sees exactly the values of its start. The same rules hold during a self-test, which
+also counts as running. *Stop* does not end a self-test.
+
+The ring carries one request at a time. A start decoded in cycle ``d`` sets ``STATUS.running``
+from cycle ``d`` + 2, and the next request reaches the core at least two ring cycles and two
+core cycles after the answer, so no request falls between a start and the rise of
+``STATUS.running``.
+
+``STATUS.running`` falls in cycle ``V`` + ``L`` + 13. The last fail-map write of the pattern lands
+at the end of cycle ``V`` + ``L`` + 5, so a memory access accepted in the first cycle without
+``STATUS.running`` finds every update of the pattern in the map.
+
+While ``STATUS.clearing`` is 1, memory accesses, *start* and *clear map* are refused, and every
+register can be read and written, ``LATENCY`` included.
+
+Pattern tables and the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor, scramble and topology tables are read by the pattern only while
+``STATUS.running`` is 1, and the ring is refused then. A ring access and a pattern read
+therefore never meet on a table, and no pattern read can return a word that the ring writes in
+the same run. A table write accepted in cycle ``d`` lands at the end of cycle ``d`` + 3, and its
+answer leaves the core in cycle ``d`` + 5, so a pattern started by a later request reads the new
+word. A ring read of a table returns the word as it was at the end of cycle ``d`` + 3.
+
+The ring's access takes the table port ahead of the pattern's read. This order matters only if
+the refusal is broken, because a pattern read in that cycle would then be lost.
+
+Fail-map updates on one word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Updates complete in the order of their vectors, at most one per core cycle. Each update reads
+port A two edges before it writes port B. Three resources are shared between updates: the
+bitmap word (``A[16:5]``), the row counter (``A[19:10]``) and the column word (``A[9:1]``). Each
+is matched on its own against the two updates ahead, and the outcome is always that of updates
+applied one after the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance to an earlier update on the same resource
+     - What the later update does
+   * - 1 cycle
+     - It reads port A one edge before the earlier write lands. The read is discarded and the
+       earlier update's new word is taken from the pipeline.
+   * - 2 cycles
+     - Its port-A read would fall on the edge at which port B writes the word. Port A is not
+       enabled, and the earlier update's new word is taken from the pipeline.
+   * - 1 and 2 cycles (both earlier updates match)
+     - The newer word, that of distance 1, is taken.
+   * - 3 cycles or more
+     - It reads the word that the earlier update wrote.
+
+Two fails on one bit are counted once: the later update finds the bit set, is not a new fail,
+and writes the counters back unchanged. Every in-window fail writes its row counter and column
+word, new or not. For example, fails at (``r``, ``c``) and (``r``, ``c`` + 1) in consecutive
+cycles, with ``c`` even and ``c[4:0]`` below 31, share all three resources, and the second
+update sets its own bit and increments both counters by one more.
+
+Port A never reads the word that port B writes at the same edge. The clear sequence and ring
+accesses use the map only while no pattern runs and no update is in the pipeline.
+
+Clear map
+~~~~~~~~~
+
+A *clear map* decoded in cycle ``d`` clears ``FAIL_COUNT``, ``WIN_MISS`` and ``FAIL_BITS`` at the
+end of cycle ``d`` + 1. ``STATUS.clearing`` is 1 in cycles ``d`` + 2 to ``d`` + 1025. The
+sequence writes one address of every map memory per cycle, from 0 up, and the last word lands at
+the end of cycle ``d`` + 1025, so an access accepted once ``STATUS.clearing`` reads 0 finds zeros.
+
+Receive FIFO and receive valid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read finds the FIFO empty, or six words or more
+     - ``STATUS.FIFO error`` is set, receive valid and ``STATUS.receive started`` are cleared,
+       and the FIFO restarts from empty.
+   * - A FIFO error in the cycle of a write of 1 to ``STATUS`` bit 4
+     - The error stays set.
+   * - A ``LATENCY`` write decoded in cycle ``d`` with a FIFO error or restart in cycle ``d`` or
+       ``d`` + 1
+     - The write is answered *done* and ``L`` takes the value, but receive valid stays 0.
+       ``STATUS`` shows it.
+   * - ``L`` raised after a pattern
+     - A ``LATENCY`` write decoded in cycle ``d`` applies to the FIFO words read from cycle
+       ``d`` + 2 on. If ``d`` + 2 - ``L`` is ``V`` or earlier, vectors of the finished pattern
+       are compared once more against the words then returned, and their fails are counted and
+       written into the map with ``STATUS.running`` at 0. This can only happen when ``L`` is
+       raised by 15 or more, less than ``L`` cycles after ``V``.
+
+The tester avoids the last case by raising ``L`` in steps of at most 14, or by reading
+``STATUS`` once more after ``STATUS.running`` has fallen before it writes ``LATENCY``, since one
+more ring request takes far longer than ``DELAY_DEPTH`` core cycles.
+
+Resets during a transfer between clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three domains meet at two crossings, the register ring's handshake (ring and core) and the
+receive FIFO (receive and core). A reset of either side of a crossing clears the crossing as a
+whole, at any point of a transfer, provided the reset lasts its minimum of 400 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset, during
+     - Outcome
+   * - ``rst_core_n``, a ring request in the core
+     - The core answers it at its next edge in reset with *refused* and data 0, and answers
+       every request that arrives while it stays in reset the same way. A memory write already
+       issued may or may not land. The ring side is not reset and stays in step.
+   * - ``rst_ring_n``, a ring request in the core
+     - The core finishes the access and drops its answer. A memory write may land. The ring side
+       forgets the request, and both toggles are 0 when the reset ends, so the first request
+       after it runs normally.
+   * - ``rst_core_n``, a FIFO transfer
+     - The read side clears at once and asks the write side to clear through a synchronizer. It
+       holds off until the write side has answered, which needs ``clk_rx`` running. ``pat_clk``
+       keeps running through a core reset for that reason.
+   * - ``rst_rx_n``, a FIFO transfer
+     - The write side stops writing and clears its pointer, and the read side clears two or three
+       core cycles later. Compares stop as receive valid falls, and updates already in the fail
+       path complete. The pattern runs on.
+   * - Both resets of a crossing, in any order and overlap
+     - The crossing is cleared once both have ended, as after either alone.
+
+After a reset of either side the FIFO starts again as after power-up, and receive valid stays 0
+until ``LATENCY`` is written. A core reset does not reach the ring domain, and neither the ring
+nor the receive reset reaches the other.
+
+Register ring frames
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``ring_load`` at the edge at which the answer to the pending request arrives
+     - The request counts as answered. Its response goes into this frame and the new frame is
+       executed.
+   * - ``ring_load`` while a request is pending
+     - *overrun*, as in Frames.
+   * - ``ring_load`` high at two edges in a row
+     - Two loads. The second normally finds the first's request pending, and replaces the
+       response in the frame by *overrun*. The pending request completes.
+   * - ``ring_load`` while ``rst_ring_n`` is low
+     - Ignored.
+
+Shift-phase counter across capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter advances on every ``clk_core`` edge in shift and holds in capture. ``scan_en`` is
+taken at each edge as it stands before the edge, like any static input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Edge
+     - Counter after it
+     - Group clocked
+   * - last shift edge of group 3 (counter read 3)
+     - 0
+     - group 3
+   * - ``scan_en`` low: capture edges
+     - 0
+     - all four groups, on the same edge
+   * - ``scan_en`` high again: first shift edge
+     - 1
+     - group 0
+
+``fail_flag`` stays 1 through capture and falls after the second shift edge. If ``scan_en``
+changes at another count ``p``, which the tester must not do, capture holds ``p``, the marker
+shows 1 for ``p`` of 0 or 1 and 0 otherwise, and the next shift starts with group ``p``. A low
+``rst_core_n`` clears the counter at once, in any mode.
+
+Counters
+~~~~~~~~
+
+``FAIL_COUNT``, ``WIN_MISS`` and ``VECTOR_COUNT`` stop at 2^32 - 1, the row counts at 65535 and
+the column counts at 32767, and a saturated count keeps the flag rule of Fail map. A read of a
+counter register returns its value in cycle ``d``. ``VECTOR_COUNT`` counts operations as the
+sequencer issues them, so while a pattern runs it is up to eight ahead of the vectors on the
+pins.
+
+Order that is free
+~~~~~~~~~~~~~~~~~~
+
+The order is free, with the outcome given, in these cases:
+
+- Writes of different registers, in any order, before a start.
+- Ring writes of table and map words while no pattern runs, in any order. Each lands before its
+  answer.
+- The three resets, asserted and released in any order, with each held for its minimum.
+- ``rtn_data`` words against ``ring_clk``, since the two domains do not meet.
