@@ -634,8 +634,9 @@ that cycle returns. While ``STATUS.running`` is 1 the outcomes are these.
    * - Read of any register
      - *done*, with the register's value in cycle ``d``. All 32 bits come from that one cycle.
    * - Write of ``CTRL`` with *stop*
-     - *done*. The sequencer issues its last operation in cycle ``d`` + 1. That vector and the
-       ones ahead of it (at most eight) still leave the pins and retire through the fail map.
+     - *done*. The sequencer issues its last operation in cycle ``d`` + 1. Every operation
+       issued up to then still leaves the pins, the last one in cycle ``d`` + 8, and retires
+       through the fail map.
    * - Write of ``CTRL`` with no bit set
      - *done*, no effect.
    * - Write of ``CTRL`` with *start* or *clear map*, or with more than one bit
@@ -650,7 +651,7 @@ the pattern sees exactly the values of its start. The same rules hold during a s
 also counts as running. *Stop* does not end a self-test.
 
 The ring carries one request at a time. A start decoded in cycle ``d`` sets ``STATUS.running``
-from cycle ``d`` + 2, and the next request reaches the core at least two ring cycles and two
+from cycle ``d`` + 2, and the next request reaches the core at least one ring cycle and two
 core cycles after the answer, so no request falls between a start and the rise of
 ``STATUS.running``.
 
@@ -706,7 +707,10 @@ cycles, with ``c`` even and ``c[4:0]`` below 31, share all three resources, and 
 update sets its own bit and increments both counters by one more.
 
 Port A never reads the word that port B writes at the same edge. The clear sequence and ring
-accesses use the map only while no pattern runs and no update is in the pipeline.
+accesses use the map only while no pattern runs, when no update is in the pipeline. The one
+exception is a late raise of ``L`` (Receive FIFO and receive valid), whose updates come after
+``STATUS.running`` has fallen. A ring access to the map in the same cycle as such an update
+takes the port, and the update is lost or corrupted.
 
 Clear map
 ~~~~~~~~~
@@ -738,11 +742,12 @@ Receive FIFO and receive valid
        ``d`` + 2 on. If ``d`` + 2 - ``L`` is ``V`` or earlier, vectors of the finished pattern
        are compared once more against the words then returned, and their fails are counted and
        written into the map with ``STATUS.running`` at 0. This can only happen when ``L`` is
-       raised by 15 or more, less than ``L`` cycles after ``V``.
+       raised by 15 or more and the write is decoded in cycle ``V`` + ``L`` - 2 or earlier,
+       with ``L`` the new value.
 
 The tester avoids the last case by raising ``L`` in steps of at most 14, or by reading
 ``STATUS`` once more after ``STATUS.running`` has fallen before it writes ``LATENCY``, since one
-more ring request takes far longer than ``DELAY_DEPTH`` core cycles.
+more ring request takes longer than ``DELAY_DEPTH`` core cycles.
 
 Resets during a transfer between clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -761,16 +766,16 @@ whole, at any point of a transfer, provided the reset lasts its minimum of 400 n
        every request that arrives while it stays in reset the same way. A memory write already
        issued may or may not land. The ring side is not reset and stays in step.
    * - ``rst_ring_n``, a ring request in the core
-     - The core finishes the access and drops its answer. A memory write may land. The ring side
-       forgets the request, and both toggles are 0 when the reset ends, so the first request
-       after it runs normally.
+     - An access that the register file has begun runs to its end, and its answer is dropped. A
+       memory write may land. A request not yet begun is forgotten. Both toggles are 0 when the
+       reset ends, so the first request after it runs normally.
    * - ``rst_core_n``, a FIFO transfer
      - The read side clears at once and asks the write side to clear through a synchronizer. It
        holds off until the write side has answered, which needs ``clk_rx`` running. ``pat_clk``
        keeps running through a core reset for that reason.
    * - ``rst_rx_n``, a FIFO transfer
-     - The write side stops writing and clears its pointer, and the read side clears two or three
-       core cycles later. Compares stop as receive valid falls, and updates already in the fail
+     - The write side stops writing and clears its pointer, and the read side clears a few core
+       cycles later. Compares stop as receive valid falls, and updates already in the fail
        path complete. The pattern runs on.
    * - Both resets of a crossing, in any order and overlap
      - The crossing is cleared once both have ended, as after either alone.
@@ -832,8 +837,8 @@ Counters
 ``FAIL_COUNT``, ``WIN_MISS`` and ``VECTOR_COUNT`` stop at 2^32 - 1, the row counts at 65535 and
 the column counts at 32767, and a saturated count keeps the flag rule of Fail map. A read of a
 counter register returns its value in cycle ``d``. ``VECTOR_COUNT`` counts operations as the
-sequencer issues them, so while a pattern runs it is up to eight ahead of the vectors on the
-pins.
+sequencer issues them, so while a pattern runs it is up to six ahead of the vectors that have
+been on the pins.
 
 Order that is free
 ~~~~~~~~~~~~~~~~~~
@@ -844,4 +849,3 @@ The order is free, with the outcome given, in these cases:
 - Ring writes of table and map words while no pattern runs, in any order. Each lands before its
   answer.
 - The three resets, asserted and released in any order, with each held for its minimum.
-- ``rtn_data`` words against ``ring_clk``, since the two domains do not meet.
