@@ -1,56 +1,824 @@
 Integration notes
 =================
 
-Ovada-ALPG is delivered as a flat chip with its pad ring, so integration is at board level. One
-chip serves one DUT site, and the register rings of the sites on a board are daisy-chained
-(``ring_sdo`` to the next site's ``ring_sdi``) with ``ring_clk`` and ``ring_load`` shared. The
-interface specification gives the pins, the ring protocol and every register.
+Ovada-ALPG is delivered as a flat chip with its pad ring, seal ring and fill, so it is integrated
+at board level. One chip serves one DUT site, and the register rings of the sites on a board are
+daisy-chained. The interface specification gives the pins, the register ring, every register
+and the outcome of every pair of requests that can meet. Figures below come from run G3 (commit
+fd8bb76), the latest full pass, unless a row names another run. G3 is not signed off (see Open
+items).
 
-Board
------
-
-- Each output pad (``sg13g2_IOPadOut16mA``) is timed into 10 pF. ``pat_clk`` is the forwarded
-  core clock, and every pattern output and ``fail_flag`` is timed against it at the pins.
-- ``clk_rx`` is the copy of ``pat_clk`` returned by the pin electronics with the data. Its phase
-  is free, and the latency register ``L`` absorbs the round trip after calibration.
-- The two reserved analog pads at the south-west corner belong to the process monitor and the
-  temperature sensor in the keep-out. They have no core connection.
-- Six core VDD and six core VSS pads, at least one of each on every side, and three pairs of
-  I/O supply pads.
-
-Test
+Pads
 ----
 
-Scan uses the data pins: chain ``c`` shifts in on ``rtn_data[c]`` and out on ``pat_data[c]``,
-and group ``g`` holds chains ``4g`` to ``4g+3``. The chains hold 5,200 scan flip-flops, and the
-26 plain flip-flops are the reset synchronizers and the phase counter. Loading every chain takes
-as many shifts as the longest chain has flip-flops, 330 per group, or 1,320 ``clk_core`` edges
-(13.2 us at 100 MHz). The lengths below are those that the flow's stitch stage wrote
-(``build/flow/scan_chains.tsv``) for the placement of this release; the scan flush simulation
-checks them on the final netlist.
+The die is 2,807.04 um square and carries 89 pads: 69 signal pads, six core VDD and six core VSS
+pads, three IOVDD and three IOVSS pads, and two reserved analog pads. Every pad cell is 80 x
+180 um and abuts the four rails of the pad ring, VDD and VSS (core, 1.2 V) and IOVDD and IOVSS
+(pads, 3.3 V). Inputs are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, each timed
+into 10 pF. Every pad except the two reserved ones has a 70 x 70 um bond pad outside it. The
+tables give the order on each side as placed in the G3 layout, with the centre of each pad cell
+along its side in die coordinates (origin at the south-west die corner).
+
+North
+~~~~~
+
+24 pads, west to east.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Group
-     - Flip-flops per chain
-   * - 0 to 2, 3
-     - 0
-     - 327, 328
-   * - 4 to 7
-     - 1
-     - 321
-   * - 8, 9 to 11
-     - 2
-     - 329, 330
-   * - 12 to 15
-     - 3
-     - 322
+   * - Order
+     - Pad
+     - Instance
+     - Cell
+     - Centre x (um)
+   * - 1
+     - ``pat_addr[0]``
+     - ``u_pad_pat_addr_0``
+     - ``sg13g2_IOPadOut16mA``
+     - 369.0
+   * - 2
+     - ``pat_addr[1]``
+     - ``u_pad_pat_addr_1``
+     - ``sg13g2_IOPadOut16mA``
+     - 458.0
+   * - 3
+     - ``pat_addr[2]``
+     - ``u_pad_pat_addr_2``
+     - ``sg13g2_IOPadOut16mA``
+     - 547.0
+   * - 4
+     - ``pat_addr[3]``
+     - ``u_pad_pat_addr_3``
+     - ``sg13g2_IOPadOut16mA``
+     - 636.0
+   * - 5
+     - ``pat_addr[4]``
+     - ``u_pad_pat_addr_4``
+     - ``sg13g2_IOPadOut16mA``
+     - 725.0
+   * - 6
+     - VDD
+     - ``u_pad_vdd_n0``
+     - ``sg13g2_IOPadVdd``
+     - 814.0
+   * - 7
+     - ``pat_addr[5]``
+     - ``u_pad_pat_addr_5``
+     - ``sg13g2_IOPadOut16mA``
+     - 903.0
+   * - 8
+     - ``pat_addr[6]``
+     - ``u_pad_pat_addr_6``
+     - ``sg13g2_IOPadOut16mA``
+     - 992.0
+   * - 9
+     - ``pat_addr[7]``
+     - ``u_pad_pat_addr_7``
+     - ``sg13g2_IOPadOut16mA``
+     - 1081.0
+   * - 10
+     - ``pat_addr[8]``
+     - ``u_pad_pat_addr_8``
+     - ``sg13g2_IOPadOut16mA``
+     - 1170.0
+   * - 11
+     - ``pat_addr[9]``
+     - ``u_pad_pat_addr_9``
+     - ``sg13g2_IOPadOut16mA``
+     - 1259.0
+   * - 12
+     - IOVDD
+     - ``u_pad_iovdd_n``
+     - ``sg13g2_IOPadIOVdd``
+     - 1348.0
+   * - 13
+     - IOVSS
+     - ``u_pad_iovss_n``
+     - ``sg13g2_IOPadIOVss``
+     - 1437.0
+   * - 14
+     - ``pat_addr[10]``
+     - ``u_pad_pat_addr_10``
+     - ``sg13g2_IOPadOut16mA``
+     - 1526.0
+   * - 15
+     - ``pat_addr[11]``
+     - ``u_pad_pat_addr_11``
+     - ``sg13g2_IOPadOut16mA``
+     - 1615.0
+   * - 16
+     - ``pat_addr[12]``
+     - ``u_pad_pat_addr_12``
+     - ``sg13g2_IOPadOut16mA``
+     - 1704.0
+   * - 17
+     - ``pat_addr[13]``
+     - ``u_pad_pat_addr_13``
+     - ``sg13g2_IOPadOut16mA``
+     - 1793.0
+   * - 18
+     - ``pat_addr[14]``
+     - ``u_pad_pat_addr_14``
+     - ``sg13g2_IOPadOut16mA``
+     - 1882.0
+   * - 19
+     - VSS
+     - ``u_pad_vss_n0``
+     - ``sg13g2_IOPadVss``
+     - 1971.0
+   * - 20
+     - ``pat_addr[15]``
+     - ``u_pad_pat_addr_15``
+     - ``sg13g2_IOPadOut16mA``
+     - 2060.0
+   * - 21
+     - ``pat_addr[16]``
+     - ``u_pad_pat_addr_16``
+     - ``sg13g2_IOPadOut16mA``
+     - 2149.0
+   * - 22
+     - ``pat_addr[17]``
+     - ``u_pad_pat_addr_17``
+     - ``sg13g2_IOPadOut16mA``
+     - 2238.0
+   * - 23
+     - ``pat_addr[18]``
+     - ``u_pad_pat_addr_18``
+     - ``sg13g2_IOPadOut16mA``
+     - 2327.0
+   * - 24
+     - ``pat_addr[19]``
+     - ``u_pad_pat_addr_19``
+     - ``sg13g2_IOPadOut16mA``
+     - 2416.0
 
-During shift the tester must watch ``fail_flag``: it is high while the phase counter reads 0 or 1
-and is strobed 4.5 ns before the second ``clk_core`` edge after each change. Every reset pin is
-held high through shift and capture.
+East
+~~~~
+
+24 pads, south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pad
+     - Instance
+     - Cell
+     - Centre y (um)
+   * - 1
+     - ``pat_data[0]``
+     - ``u_pad_pat_data_0``
+     - ``sg13g2_IOPadOut16mA``
+     - 369.0
+   * - 2
+     - ``pat_data[1]``
+     - ``u_pad_pat_data_1``
+     - ``sg13g2_IOPadOut16mA``
+     - 458.0
+   * - 3
+     - ``pat_data[2]``
+     - ``u_pad_pat_data_2``
+     - ``sg13g2_IOPadOut16mA``
+     - 547.0
+   * - 4
+     - ``pat_data[3]``
+     - ``u_pad_pat_data_3``
+     - ``sg13g2_IOPadOut16mA``
+     - 636.0
+   * - 5
+     - ``pat_data[4]``
+     - ``u_pad_pat_data_4``
+     - ``sg13g2_IOPadOut16mA``
+     - 725.0
+   * - 6
+     - ``pat_data[5]``
+     - ``u_pad_pat_data_5``
+     - ``sg13g2_IOPadOut16mA``
+     - 814.0
+   * - 7
+     - ``pat_data[6]``
+     - ``u_pad_pat_data_6``
+     - ``sg13g2_IOPadOut16mA``
+     - 903.0
+   * - 8
+     - ``pat_data[7]``
+     - ``u_pad_pat_data_7``
+     - ``sg13g2_IOPadOut16mA``
+     - 992.0
+   * - 9
+     - VDD
+     - ``u_pad_vdd_e0``
+     - ``sg13g2_IOPadVdd``
+     - 1081.0
+   * - 10
+     - VSS
+     - ``u_pad_vss_e0``
+     - ``sg13g2_IOPadVss``
+     - 1170.0
+   * - 11
+     - ``pat_strobe[0]``
+     - ``u_pad_pat_strobe_0``
+     - ``sg13g2_IOPadOut16mA``
+     - 1259.0
+   * - 12
+     - ``pat_strobe[1]``
+     - ``u_pad_pat_strobe_1``
+     - ``sg13g2_IOPadOut16mA``
+     - 1348.0
+   * - 13
+     - ``pat_strobe[2]``
+     - ``u_pad_pat_strobe_2``
+     - ``sg13g2_IOPadOut16mA``
+     - 1437.0
+   * - 14
+     - ``pat_clk``
+     - ``u_pad_pat_clk``
+     - ``sg13g2_IOPadOut16mA``
+     - 1526.0
+   * - 15
+     - IOVDD
+     - ``u_pad_iovdd_e``
+     - ``sg13g2_IOPadIOVdd``
+     - 1615.0
+   * - 16
+     - IOVSS
+     - ``u_pad_iovss_e``
+     - ``sg13g2_IOPadIOVss``
+     - 1704.0
+   * - 17
+     - ``pat_data[8]``
+     - ``u_pad_pat_data_8``
+     - ``sg13g2_IOPadOut16mA``
+     - 1793.0
+   * - 18
+     - ``pat_data[9]``
+     - ``u_pad_pat_data_9``
+     - ``sg13g2_IOPadOut16mA``
+     - 1882.0
+   * - 19
+     - ``pat_data[10]``
+     - ``u_pad_pat_data_10``
+     - ``sg13g2_IOPadOut16mA``
+     - 1971.0
+   * - 20
+     - ``pat_data[11]``
+     - ``u_pad_pat_data_11``
+     - ``sg13g2_IOPadOut16mA``
+     - 2060.0
+   * - 21
+     - ``pat_data[12]``
+     - ``u_pad_pat_data_12``
+     - ``sg13g2_IOPadOut16mA``
+     - 2149.0
+   * - 22
+     - ``pat_data[13]``
+     - ``u_pad_pat_data_13``
+     - ``sg13g2_IOPadOut16mA``
+     - 2238.0
+   * - 23
+     - ``pat_data[14]``
+     - ``u_pad_pat_data_14``
+     - ``sg13g2_IOPadOut16mA``
+     - 2327.0
+   * - 24
+     - ``pat_data[15]``
+     - ``u_pad_pat_data_15``
+     - ``sg13g2_IOPadOut16mA``
+     - 2416.0
+
+South
+~~~~~
+
+21 pads, west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pad
+     - Instance
+     - Cell
+     - Centre x (um)
+   * - 1
+     - reserved
+     - ``u_pad_ana0``
+     - ``sg13g2_IOPadAnalog``
+     - 382.0
+   * - 2
+     - reserved
+     - ``u_pad_ana1``
+     - ``sg13g2_IOPadAnalog``
+     - 484.0
+   * - 3
+     - ``clk_rx``
+     - ``u_pad_clk_rx``
+     - ``sg13g2_IOPadIn``
+     - 586.0
+   * - 4
+     - ``rst_rx_n``
+     - ``u_pad_rst_rx_n``
+     - ``sg13g2_IOPadIn``
+     - 688.0
+   * - 5
+     - VDD
+     - ``u_pad_vdd_s0``
+     - ``sg13g2_IOPadVdd``
+     - 790.0
+   * - 6
+     - VSS
+     - ``u_pad_vss_s0``
+     - ``sg13g2_IOPadVss``
+     - 892.0
+   * - 7
+     - IOVDD
+     - ``u_pad_iovdd_s``
+     - ``sg13g2_IOPadIOVdd``
+     - 994.0
+   * - 8
+     - IOVSS
+     - ``u_pad_iovss_s``
+     - ``sg13g2_IOPadIOVss``
+     - 1096.0
+   * - 9
+     - VDD
+     - ``u_pad_vdd_s1``
+     - ``sg13g2_IOPadVdd``
+     - 1198.0
+   * - 10
+     - VSS
+     - ``u_pad_vss_s1``
+     - ``sg13g2_IOPadVss``
+     - 1300.0
+   * - 11
+     - ``test_mode[0]``
+     - ``u_pad_test_mode_0``
+     - ``sg13g2_IOPadIn``
+     - 1402.0
+   * - 12
+     - ``test_mode[1]``
+     - ``u_pad_test_mode_1``
+     - ``sg13g2_IOPadIn``
+     - 1504.0
+   * - 13
+     - ``scan_en``
+     - ``u_pad_scan_en``
+     - ``sg13g2_IOPadIn``
+     - 1606.0
+   * - 14
+     - ``rst_core_n``
+     - ``u_pad_rst_core_n``
+     - ``sg13g2_IOPadIn``
+     - 1708.0
+   * - 15
+     - ``rst_ring_n``
+     - ``u_pad_rst_ring_n``
+     - ``sg13g2_IOPadIn``
+     - 1810.0
+   * - 16
+     - ``ring_load``
+     - ``u_pad_ring_load``
+     - ``sg13g2_IOPadIn``
+     - 1912.0
+   * - 17
+     - ``clk_core``
+     - ``u_pad_clk_core``
+     - ``sg13g2_IOPadIn``
+     - 2014.0
+   * - 18
+     - ``ring_clk``
+     - ``u_pad_ring_clk``
+     - ``sg13g2_IOPadIn``
+     - 2116.0
+   * - 19
+     - ``ring_sdi``
+     - ``u_pad_ring_sdi``
+     - ``sg13g2_IOPadIn``
+     - 2218.0
+   * - 20
+     - ``ring_sdo``
+     - ``u_pad_ring_sdo``
+     - ``sg13g2_IOPadOut16mA``
+     - 2320.0
+   * - 21
+     - ``fail_flag``
+     - ``u_pad_fail_flag``
+     - ``sg13g2_IOPadOut16mA``
+     - 2422.0
+
+West
+~~~~
+
+20 pads, south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pad
+     - Instance
+     - Cell
+     - Centre y (um)
+   * - 1
+     - VDD
+     - ``u_pad_vdd_w0``
+     - ``sg13g2_IOPadVdd``
+     - 387.0
+   * - 2
+     - VSS
+     - ``u_pad_vss_w0``
+     - ``sg13g2_IOPadVss``
+     - 494.0
+   * - 3
+     - ``rtn_data[0]``
+     - ``u_pad_rtn_data_0``
+     - ``sg13g2_IOPadIn``
+     - 601.0
+   * - 4
+     - ``rtn_data[1]``
+     - ``u_pad_rtn_data_1``
+     - ``sg13g2_IOPadIn``
+     - 708.0
+   * - 5
+     - ``rtn_data[2]``
+     - ``u_pad_rtn_data_2``
+     - ``sg13g2_IOPadIn``
+     - 815.0
+   * - 6
+     - ``rtn_data[3]``
+     - ``u_pad_rtn_data_3``
+     - ``sg13g2_IOPadIn``
+     - 922.0
+   * - 7
+     - ``rtn_data[4]``
+     - ``u_pad_rtn_data_4``
+     - ``sg13g2_IOPadIn``
+     - 1029.0
+   * - 8
+     - ``rtn_data[5]``
+     - ``u_pad_rtn_data_5``
+     - ``sg13g2_IOPadIn``
+     - 1136.0
+   * - 9
+     - ``rtn_data[6]``
+     - ``u_pad_rtn_data_6``
+     - ``sg13g2_IOPadIn``
+     - 1243.0
+   * - 10
+     - ``rtn_data[7]``
+     - ``u_pad_rtn_data_7``
+     - ``sg13g2_IOPadIn``
+     - 1350.0
+   * - 11
+     - VDD
+     - ``u_pad_vdd_w1``
+     - ``sg13g2_IOPadVdd``
+     - 1457.0
+   * - 12
+     - VSS
+     - ``u_pad_vss_w1``
+     - ``sg13g2_IOPadVss``
+     - 1564.0
+   * - 13
+     - ``rtn_data[8]``
+     - ``u_pad_rtn_data_8``
+     - ``sg13g2_IOPadIn``
+     - 1671.0
+   * - 14
+     - ``rtn_data[9]``
+     - ``u_pad_rtn_data_9``
+     - ``sg13g2_IOPadIn``
+     - 1778.0
+   * - 15
+     - ``rtn_data[10]``
+     - ``u_pad_rtn_data_10``
+     - ``sg13g2_IOPadIn``
+     - 1885.0
+   * - 16
+     - ``rtn_data[11]``
+     - ``u_pad_rtn_data_11``
+     - ``sg13g2_IOPadIn``
+     - 1992.0
+   * - 17
+     - ``rtn_data[12]``
+     - ``u_pad_rtn_data_12``
+     - ``sg13g2_IOPadIn``
+     - 2099.0
+   * - 18
+     - ``rtn_data[13]``
+     - ``u_pad_rtn_data_13``
+     - ``sg13g2_IOPadIn``
+     - 2206.0
+   * - 19
+     - ``rtn_data[14]``
+     - ``u_pad_rtn_data_14``
+     - ``sg13g2_IOPadIn``
+     - 2313.0
+   * - 20
+     - ``rtn_data[15]``
+     - ``u_pad_rtn_data_15``
+     - ``sg13g2_IOPadIn``
+     - 2420.0
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Rate
+     - Relation
+   * - ``clk_core``
+     - south 17
+     - 100 MHz
+     - Vector clock. In scan shift the tester drives it at 100 MHz as well.
+   * - ``clk_rx``
+     - south 3
+     - 100 MHz
+     - ``pat_clk`` as returned by the pin electronics with ``rtn_data``. Same frequency as
+       ``clk_core``, any phase. The latency ``L`` absorbs the round trip after calibration.
+   * - ``ring_clk``
+     - south 18
+     - 20 MHz
+     - Asynchronous to both. Shared by every site of a daisy chain.
+   * - ``pat_clk``
+     - east 14
+     - ``clk_core``
+     - Output. ``clk_core`` forwarded through a gate beside its pad. It runs in every mode and
+       through a core reset, and is low in scan shift.
+
+``pat_clk`` leaves its pin 2.46 ns (fast corner) to 5.76 ns (slow corner) after the ``clk_core``
+edge at its pin. Every pattern output and ``fail_flag`` is valid at least 4.5 ns before the next
+rising edge of ``pat_clk`` at the pins, with 0 ns hold. ``rtn_data`` may change until 4.5 ns
+after a rising edge of ``clk_rx`` and is sampled at the next one. The ring pins have 20 ns
+budgets against the rising edge of ``ring_clk``, and the static pins (``test_mode``,
+``scan_en`` and the resets) 5 ns against ``clk_core``. Inside the chip the ``clk_core`` tree
+reaches its registers 2.93 ns after the pin at the slow corner, with 0.51 ns of skew (own
+clock-tree report, G3).
+
+Reset sequence
+--------------
+
+Each clock domain has its own active-low reset, taken through a two-stage synchronizer on its
+own clock, so each clock must run while its reset is low. A reset may be asserted at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock that must run
+     - Minimum low
+     - Longest chain it must clear
+   * - ``rst_core_n``
+     - ``clk_core``, and ``clk_rx`` for the receive FIFO's write side
+     - 400 ns
+     - Core synchronizer and the clearing edge, 40 ns. The FIFO's write side is cleared through
+       a handshake that waits for it.
+   * - ``rst_rx_n``
+     - ``clk_rx`` and ``clk_core``
+     - 400 ns
+     - Receive synchronizer, the write side's clear, its synchronizer into the core and the
+       clearing edge, 80 ns.
+   * - ``rst_ring_n``
+     - ``ring_clk`` and ``clk_core``
+     - 400 ns
+     - Ring synchronizer (three ring cycles), its synchronizer into the core and the clearing
+       edge, 190 ns.
+
+The minimum of 400 ns is 40 core or receive cycles and eight ring cycles. The derivation is in
+the implementation plan (Resets). At power-up:
+
+#. Start ``clk_core`` and ``ring_clk``. ``pat_clk`` then runs, and the board returns it as
+   ``clk_rx``.
+#. Hold all three resets low for at least 400 ns with ``test_mode`` at its final value.
+   ``test_mode`` may change only while ``rst_core_n`` is low.
+#. Release the resets in any order. Each domain takes requests from the second edge of its
+   clock after its release.
+#. Wait for ``STATUS.receive started``, calibrate ``L`` as the interface specification
+   describes (Receive path and latency), and write ``LATENCY``. Compares act only from then on.
+
+A reset of one domain alone clears that domain and both sides of every crossing it takes part
+in. The interface specification (Resets, and Resets during a transfer between clocks) gives the
+outcome for a transfer in flight.
+
+Register ring
+-------------
+
+A frame is 50 bits, sent most significant bit first: two bits of operation, 16 bits of word
+address and 32 bits of data. On each rising edge of ``ring_clk`` with ``ring_load`` low the frame
+shifts by one place, ``ring_sdi`` enters at bit 0 and ``ring_sdo`` shows bit 49. A one-cycle
+``ring_load`` pulse, in which nothing shifts, hands the frame to the chip as a request and loads
+the frame with the response to the previous request, which then shifts out while the next
+request shifts in.
+
+Sites are chained ``ring_sdo`` to the next site's ``ring_sdi`` and share ``ring_clk`` and
+``ring_load``. The tester drives the first site's ``ring_sdi`` and reads the last site's
+``ring_sdo``. For a chain of ``N`` sites it shifts 50 ``N`` bits and then pulses ``ring_load``
+once. The frame shifted first ends in the last site of the chain, and the responses come out in
+the same order, the last site's first. A site that is not to act gets a frame with a no-operation
+code. Two ``ring_load`` pulses must be at least 16 ``ring_clk`` cycles apart, or the second
+frame is answered *overrun*. A full chain shift of 50 ``N`` cycles always meets this.
+
+Scan
+----
+
+Scan mode is ``test_mode`` = 10. The 5,363 scan flip-flops form sixteen chains in four groups,
+and 27 flip-flops stay off the chains: the stages of the twelve synchronizers, the two bits of
+the shift-phase counter and the ``fail_flag`` pad register. Chain ``c`` shifts in on
+``rtn_data[c]`` and out on ``pat_data[c]``, and group ``g`` holds chains ``4g`` to ``4g+3``.
+The lengths are those of the G3 netlist, as its stitch stage wrote them, and the scan flush
+simulation checked them on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Group
+     - Scan in
+     - Scan out
+     - Length
+   * - Chain
+     - Group
+     - Scan in
+     - Scan out
+     - Length
+   * - 0
+     - 0
+     - ``rtn_data[0]``
+     - ``pat_data[0]``
+     - 340
+   * - 1
+     - 0
+     - ``rtn_data[1]``
+     - ``pat_data[1]``
+     - 341
+   * - 2
+     - 0
+     - ``rtn_data[2]``
+     - ``pat_data[2]``
+     - 341
+   * - 3
+     - 0
+     - ``rtn_data[3]``
+     - ``pat_data[3]``
+     - 341
+   * - 4
+     - 1
+     - ``rtn_data[4]``
+     - ``pat_data[4]``
+     - 322
+   * - 5
+     - 1
+     - ``rtn_data[5]``
+     - ``pat_data[5]``
+     - 322
+   * - 6
+     - 1
+     - ``rtn_data[6]``
+     - ``pat_data[6]``
+     - 322
+   * - 7
+     - 1
+     - ``rtn_data[7]``
+     - ``pat_data[7]``
+     - 322
+   * - 8
+     - 2
+     - ``rtn_data[8]``
+     - ``pat_data[8]``
+     - 349
+   * - 9
+     - 2
+     - ``rtn_data[9]``
+     - ``pat_data[9]``
+     - 349
+   * - 10
+     - 2
+     - ``rtn_data[10]``
+     - ``pat_data[10]``
+     - 349
+   * - 11
+     - 2
+     - ``rtn_data[11]``
+     - ``pat_data[11]``
+     - 349
+   * - 12
+     - 3
+     - ``rtn_data[12]``
+     - ``pat_data[12]``
+     - 329
+   * - 13
+     - 3
+     - ``rtn_data[13]``
+     - ``pat_data[13]``
+     - 329
+   * - 14
+     - 3
+     - ``rtn_data[14]``
+     - ``pat_data[14]``
+     - 329
+   * - 15
+     - 3
+     - ``rtn_data[15]``
+     - ``pat_data[15]``
+     - 329
+
+The procedure is this:
+
+#. With ``test_mode`` = 10, pulse ``rst_core_n`` low. This clears the shift-phase counter,
+   whose clear acts at once. Hold every reset pin high from then on, through shift and capture.
+#. Set ``scan_en`` = 1 and drive ``clk_core`` at 100 MHz. The counter advances at every edge,
+   and group ``g`` shifts on the edge at which the counter read ``g``, so each group shifts at
+   25 MHz, 10 ns after the group before it.
+#. Watch the phase marker on ``fail_flag``. It is 1 while the counter reads 0 or 1, that is it
+   rises after the edge that brings the counter to 0 and falls two edges later. Strobe it 4.5 ns
+   before the second ``clk_core`` edge after each change.
+#. Drive scan-in data on ``rtn_data[c]`` and strobe scan-out data on ``pat_data[c]`` against
+   the shift edges of the chain's group, with 4.5 ns budgets referred to the ``clk_core`` pin.
+   Loading every chain takes 349 shifts per group, 1,396 ``clk_core`` edges (13.96 us).
+#. Change ``scan_en`` only while the counter reads 0, after a whole round of four edges. With
+   ``scan_en`` = 0 every group takes the same ``clk_core`` edge (capture), the counter holds at
+   0 and the marker stays 1. The next shift starts with group 0.
+
+In scan mode each domain's reset comes straight from its pin, the receive and ring domains run
+on the clocks of groups 0 and 3, ``pat_clk`` is low in shift and the SRAMs are idle. The G3 scan
+flush shifted 15,716 edges through all chains and a capture with no mismatch.
+
+Memory self-test
+----------------
+
+The self-test runs March C- on all ten SRAMs through their self-test ports, twice, with the
+two-port memories written on one port and read on the other and then the other way round.
+
+#. Hold ``rst_core_n`` low for at least 400 ns with ``test_mode`` = 01, then release it.
+#. Write ``CTRL`` = 1 (start) through the ring.
+#. Poll ``STATUS`` until bit 5 (self-test done) is 1. The test takes 20,480 core cycles and a
+   few more, about 205 us at 100 MHz.
+#. Read ``BIST_RESULT``. Each bit is the sticky fail of one memory: bit 0 the descriptor table,
+   1 and 2 the X and Y scramble tables, 3 the topology table, 4 to 7 the bitmaps, 8 the row
+   counters and 9 the column counters. ``STATUS`` bit 6 is their OR, and ``fail_flag`` shows the
+   same OR throughout self-test mode, from the first failing read on.
+#. Return to functional mode through a core reset with ``test_mode`` = 00. The memories' contents
+   are undefined after the test, so every table is written again.
+
+Ring accesses to memories are refused in self-test mode. In G3 the self-test passed on the final
+netlist (gate-level runs of ``test=mbist`` and of ``test=mbist_fault``, which injects a stuck bit
+in a bitmap and in the topology table and finds exactly those two).
+
+Power and IR drop
+-----------------
+
+This section gives the power of each mode and its static IR drop.
+
+Keep-out and reserved pads
+--------------------------
+
+The south-west corner of the core, 200 x 200 um from (362.88, 362.88) to (562.88, 562.88) um in
+die coordinates, is kept for the analog group's process monitor and temperature sensor. It has
+a hard placement blockage and an obstruction on every routing layer, Metal1 to TopMetal2, so it
+holds no cell, wire or supply strap of the chip, and fill keeps 5 um clear of it. The
+standard-cell rows beside it start at its east edge.
+
+The two pads first from the west on the south side (``u_pad_ana0`` and ``u_pad_ana1``,
+``sg13g2_IOPadAnalog``) are reserved for the same group. They sit on the pad ring's rails like
+every pad, have no connection to the core and get no bond pad from this flow. Their timing view
+is the kit's typical-only placeholder, so paths through them are estimates. Between these pads
+and the keep-out run the two core rings, on TopMetal1 and TopMetal2.
+
+Open items
+----------
+
+G3 ended SIGNOFF FAIL on two open classes, and two mutants survived. They stand in the project's
+open list with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (G3)
+     - Cause, and what it means at the board
+   * - Capture setup on the ring inputs
+     - -0.42 ns at the slow corner, ``ring_load`` into the ring frame, 27 endpoints, total
+       -3.1 ns
+     - The delay cells that close the ring inputs' hold in capture at the fast corner cost setup
+       at the slow corner. Until it is closed, ``ring_sdi`` and ``ring_load`` must settle within
+       4.58 ns of a ``clk_core`` edge in capture, against the 5 ns budget. Functional, self-test
+       and shift setup and every hold are met.
+   * - Slew and capacitance
+     - 15 pins over their slew limit (worst 4.03 ns against 2.51 ns) and 6 over their
+       capacitance limit (worst 319 fF against 300 fF), at the slow corner
+     - Nets that the ECO's last round routed after it had judged them. Sign-off timing includes
+       these slews.
+   * - Mutant survivor
+     - the descriptor table's clock-gate enable held at 1
+     - The testbench cannot tell a clock gate that never closes. Function is unchanged, and only
+       the table's clock power would rise.
+   * - Mutant survivor
+     - the ring's ``new_request`` held at 1 in the logic that copies the request data
+     - The copy would be taken every cycle instead of once per request. The ring holds those
+       fields steady while a request is in the core, so the testbench sees no difference.
 
 Final GDS
 ---------
