@@ -110,38 +110,40 @@ Edge F0 is the edge at which a word is read from the receive FIFO into its outpu
    * - Edge
      - What is registered
    * - F0
-     - FIFO output register.
+     - FIFO output register. At the same edge the delay line's output register takes the entry
+       written ``L`` cycles earlier.
    * - F1
-     - Compare operands: the returned word, after its run from the west strip, and the
-       delay-line entry written ``L`` cycles earlier.
+     - Fail vector ``(rtn ^ expected) & CMP_MASK``, gated by the compare enable, receive valid
+       and functional mode, with its address and the window check.
    * - F2
-     - Fail vector ``(rtn ^ expected) & CMP_MASK``, gated by the compare enable and receive
-       valid, with its address and the window check.
-   * - F3
      - ``fail_flag_func``. Fail-map port A address and enable registers, with the match against
        the two updates ahead.
+   * - F3
+     - Port A samples (read of the bitmap word, row counter and column word). The ``fail_flag``
+       pad register.
    * - F4
-     - Port A samples (read of the bitmap word, row counter and column word).
-   * - F5
      - Read words registered straight out of the macros. Port B address, mask and enable
        registers.
-   * - F6
+   * - F5
      - Port B samples the new words (write).
 
-``fail_flag_func`` passes the mode multiplexer into the pad register at F4, so ``fail_flag``
-follows the FIFO output register by four core cycles, against the specification's limit of five.
+``fail_flag_func`` passes the mode multiplexer into the pad register at F3, so ``fail_flag``
+follows the FIFO output register by three core cycles, against the specification's limit of five.
 The multiplexer stands in front of the pad register because every output must come straight from
-a register, which keeps the data's place in the output window the same for every pin. A vector that leaves at edge 7 of the pattern pipeline in cycle
-``T`` is read from the FIFO in cycle ``T + L`` and written into the map at ``T + L + 6``. The
-register file keeps ``STATUS.running`` high for ``L + 12`` cycles after the last vector leaves,
-which covers the update path with six cycles to spare.
+a register, which keeps the data's place in the output window the same for every pin. The
+returned word is compared straight from the FIFO output register, so its run from the west strip
+and the delay line's read multiplexer share the cycle after F0. A vector that leaves at edge 7 of
+the pattern pipeline in cycle ``T`` is read from the FIFO in cycle ``T + L`` and written into the
+map at edge ``T + L + 6``. The register file keeps ``STATUS.running`` high for ``L + 12`` cycles
+after the last vector's cycle on the pins, which covers the update path with seven cycles to
+spare.
 
 Fail-map read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every update reads port A at F4 and writes port B at F6, two edges later. Port B's address,
-bit mask and enables come from registers loaded at F5. Only its data is formed in the cycle
-after F5 from the read register (bit set, count incremented with saturation, must-repair flag
+Every update reads port A at F3 and writes port B at F5, two edges later. Port B's address,
+bit mask and enables come from registers loaded at F4. Only its data is formed in the cycle
+after F4 from the read register (bit set, count incremented with saturation, must-repair flag
 against the threshold). The counters count only new fails, that is updates whose bitmap bit
 was still clear.
 
@@ -1114,9 +1116,9 @@ The hold-buffer area is reported per mode after routing and checked by our own s
 FIFO to ``fail_flag``
 ---------------------
 
-``fail_flag`` follows the FIFO output register by four core cycles (edges F1 to F4 of the
+``fail_flag`` follows the FIFO output register by three core cycles (edges F1 to F3 of the
 fail path), against the specification's limit of five. The path is checked by our own script
-on the netlist.
+on the netlist, which found three register stages on every path in G3.
 
 Figures to be measured
 ----------------------
