@@ -229,7 +229,8 @@ Clocks
    * - ``clk_core``
      - south pad
      - 100 MHz
-     - the four group gates and their clones, ``pat_clk``, and the phase counter directly
+     - the four group gates and their clones, ``pat_clk``, and directly the phase counter and
+       the ``fail_flag`` pad register
    * - ``clk_grp[3:0]``
      - gates ``u_grp_gate0`` to ``u_grp_gate3``
      - 100 MHz, 25 MHz in shift
@@ -308,12 +309,25 @@ The tree is built by the flow's own script in four steps.
 #. Local trees. Below each gate clone, lower gate and clock mux, one buffer drives a tree built
    upwards from the registers. They are cut across the longer side of their spread into groups
    of at most eight within 400 um, each with an ``sg13g2_buf_8`` at its centre, and those
-   buffers are grouped the same way up to the root. The stock tree builder branches by two above
-   its clusters and came out two levels deeper.
+   buffers are grouped the same way up to the root, each level spanning at most twice the level
+   below. The stock tree builder branches by two above its clusters and came out two levels
+   deeper. The registers on ungated ``clk_core`` get a ``sg13g2_buf_8`` per region in place of
+   a gate clone, and each group's gate enable, which reaches every clone of the group, gets a
+   buffer tree of its own.
 #. Balance. Every gate clone gets a chain in front of its clock pin, of delay cells and then
    buffers, so that its latest register comes to the latest register of the whole tree, the
    target. The last cell of every chain is a buffer, so no delay cell drives a clock pin. The
    SRAM clock pins are aimed 0.2 ns early (see Hold buffers).
+
+The ``clk_rx`` and ``ring_clk`` pads each drive a ``sg13g2_buf_16`` beside the pad, which drives
+the domain's clock mux at the centre of its registers. The ``pat_clk`` gate is fed by a
+``sg13g2_buf_16`` beside the ``clk_core`` pad and one repeater halfway up the east strip, ahead
+of the root buffer.
+
+In G3 the script cut the core at band heights 555, 1183, 1689 and 2104 um and at columns 582,
+1288 and 1993 um (die coordinates). The trunk has 25 buffers and 91 loads (gate clones and the
+buffers of ungated registers), the local trees 1,050 buffers and the gate enables 13. Balancing
+aimed every load at 2.85 ns at placement and added 181 cells in two rounds.
 
 Clock nets are routed on Metal4 and Metal5 and signals on Metal2 to Metal5, and TopMetal1 and
 TopMetal2 carry only the grid and the pad connections. The floorplan check holds the top routing
@@ -354,12 +368,12 @@ slowest of its kind in the built tree's paths on the global routes.
    * - Limit of the specification
      - 3.5
 
-No single branch has every part at its largest. The balanced tree came to 2.86 ns at placement,
-2.83 ns on the global routes and 2.92 ns on the routed database with extracted parasitics, so
-the 0.7 ns left covers extraction and the detours of detailed routing. Skew is held to 0.6 ns
-within each clock domain and within each shift group. On the routed database the functional
-domain, SRAM clock pins included, spreads over 0.41 ns at the slow corner and each shift group
-over at most 0.37 ns.
+No single branch has every part at its largest. On the G3 routed database with extracted
+parasitics the latest register of the functional tree is 2.93 ns from the pad at the slow
+corner, and in shift the latest is 3.16 ns, a ring register of group 3 behind the ring clock
+mux. Skew is held to 0.6 ns within each clock domain and within each shift group. In G3 the
+functional domain, SRAM clock pins included, spreads over 0.51 ns at the slow corner, and the
+shift groups over 0.41, 0.35, 0.36 and 0.58 ns (own clock-tree report).
 
 Resets
 ------
