@@ -399,15 +399,19 @@ synchronizer, and the synchronizers and the phase counter are kept off the chain
 therefore never reset a domain, and automatic test pattern generation controls the resets
 directly in capture.
 
-A FIFO or handshake between two domains is cleared as a whole when either side's reset
-asserts, because each side's synchronized reset is synchronized again into the other domain.
+A crossing between two domains is cleared as a whole when either side's reset asserts. The receive
+FIFO does it with a clear handshake: the core side holds a clear request until the receive side
+has answered it, and each direction has its own synchronizer. The ring handshake takes the ring
+reset into the core through a synchronizer. A core reset does not cross into the ring domain.
+Instead the core side answers every request it sees while in reset with status *refused*, so the
+two toggles stay in step.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 A reset must stay low until every register behind it, including the far side of each crossing,
-has seen it. Pipelines clear at the first edge at which the synchronized reset is low, so the
-longest chain is a synchronizer followed by a second synchronizer in the slowest domain.
+has seen it. Pipelines clear at the first edge at which the synchronized reset is low. A
+synchronizer takes up to three edges of its clock from the pin.
 
 .. list-table::
    :header-rows: 1
@@ -416,18 +420,21 @@ longest chain is a synchronizer followed by a second synchronizer in the slowest
    * - Chain
      - Steps
      - Time (ns)
-   * - ``rst_core_n`` into the ring handshake
-     - core synchronizer 3 x 10 ns, then ring synchronizer 3 x 50 ns, then the clearing edge
-     - 230
    * - ``rst_ring_n`` into the core side of the handshake
-     - ring synchronizer 3 x 50 ns, then core synchronizer 3 x 10 ns, then the clearing edge
+     - ring synchronizer 3 x 50 ns, then its core synchronizer 3 x 10 ns, then the clearing edge
      - 190
-   * - ``rst_rx_n`` and ``rst_core_n`` across the FIFO
-     - 3 x 10 ns, then 3 x 10 ns, then the clearing edge
-     - 70
+   * - ``rst_rx_n`` across the FIFO
+     - receive synchronizer 3 x 10 ns, the clear register, then the core's synchronizer
+       3 x 10 ns and the clearing edge
+     - 80
+   * - ``rst_core_n`` in the core
+     - core synchronizer 3 x 10 ns, then the clearing edge
+     - 40
 
-The longest chain is 230 ns. The specification's minimum of 400 ns (40 core and receive
-cycles, 8 ring cycles) is a whole number of ring cycles and leaves 170 ns of margin.
+A core reset clears the FIFO's write side through the clear handshake, which waits for the
+answer and so needs no length of its own, only a running ``clk_rx``. The longest chain is
+190 ns. The specification's minimum of 400 ns (40 core and receive cycles, 8 ring cycles) is a
+whole number of ring cycles and leaves 210 ns of margin.
 
 Crossings
 ---------
@@ -506,9 +513,9 @@ after the register file's decode and the fail map six, inside the ten counted ab
 Reset crossings
 ~~~~~~~~~~~~~~~
 
-Each domain's synchronized reset crosses into its neighbours through a further two-stage
-synchronizer, between core and receive for the FIFO and between core and ring for the
-handshake. A reset is a level held for at least 400 ns, so a level synchronizer is enough.
+The receive side's clear crosses into the core, and the core's clear request into the receive
+side, each through a two-stage synchronizer. The ring's synchronized reset crosses into the core
+the same way. A reset is a level held for at least 400 ns, so a level synchronizer is enough.
 
 Modes and scan
 --------------
