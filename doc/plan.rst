@@ -524,19 +524,24 @@ Modes and scan
 as functional. In scan mode ``scan_en`` selects shift (1) or capture (0). The sign-off times four
 modes: ``func``, ``mbist``, ``shift`` and ``capture``.
 
-Every flip-flop is a scan flip-flop except the reset synchronizers, the phase counter and the
-``fail_flag`` pad register, which carries the phase marker in scan mode. The
-scan flip-flops are stitched into sixteen chains by the flow after synthesis. Chains ``4g`` to
-``4g+3`` form group ``g``. Each group holds about a quarter of the
-flip-flops, and a chain never leaves its group. Chain ``c``
-shifts in from ``rtn_data[c]`` and out to ``pat_data[c]``. The last register of chain ``c`` is
-the pad register of ``pat_data[c]``, which runs on group ``c / 4`` for that reason, so that the
-pad needs no scan multiplexer. The assignment of units to groups is given under Clocks.
-At 48 entries the delay line alone holds 2,609 flip-flops, half of the 5,200 scan flip-flops, so
-its entries are spread over all four group clocks and the self-test moves to group 0, next to
-the six fail-map macros it mostly drives. The chains of groups 0 to 3 then hold 1,309, 1,284,
-1,319 and 1,288 flip-flops, within 2% of a quarter, and chains in one group differ in length by
-one at most.
+Every flip-flop is a scan flip-flop except 27 plain ones: the two stages of each of the twelve
+synchronizers (three for the resets, four for the FIFO's write pointer, two for its clear
+handshake, and the ring's request, acknowledge and reset synchronizers), the two bits of the
+phase counter, and the ``fail_flag`` pad register, which carries the phase marker in scan mode.
+The scan flip-flops are stitched into sixteen chains by the flow after global placement. Chains
+``4g`` to ``4g+3`` form group ``g``. Each group holds about a quarter of the flip-flops, and a
+chain never leaves its group. Chain ``c`` shifts in from ``rtn_data[c]`` and out to
+``pat_data[c]``. The last register of chain ``c`` is the pad register of ``pat_data[c]``, which
+runs on group ``c / 4`` for that reason, so that the pad needs no scan multiplexer. For bits 12
+to 15 the pad register and the delay line's copy of the same bit are identical registers on
+group 3, and synthesis merged each pair, so one register ends the chain, drives the pad and
+feeds the delay line. The assignment of units to groups is given under Clocks.
+
+At 48 entries the delay line alone holds 2,609 flip-flops, about half of the 5,363 scan
+flip-flops, so its entries are spread over all four group clocks and the self-test moves to
+group 0, next to the six fail-map macros it mostly drives. In G3 the groups hold 1,363, 1,288,
+1,396 and 1,316 flip-flops, within 4.2% of a quarter, and chains in one group differ in length
+by one at most (340 and 341, 322, 349, and 329).
 
 The groups are placed without regions. We tried four regions cutting the core (the west part
 below and above the middle channel, the east strip likewise), with a free global placement
