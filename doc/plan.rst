@@ -646,10 +646,10 @@ Die and core
 ~~~~~~~~~~~~
 
 The die is square, and the core side is set so that standard cells and SRAMs fill 53% of the
-core area less the keep-out. The cell area in the table below is the estimate of 30,000 cells at
-an average of 20.7 um² each. That average assumes about a sixth of the cells are scan
-flip-flops (``sg13g2_sdfrbpq_1``, 63.5 um²). The outline is fixed at RTL freeze from the frozen
-netlist after scan insertion, with the measured cell area in place of the estimate.
+core area less the keep-out. The outline was fixed at RTL freeze (commit a28c08b) from the
+frozen netlist after scan insertion, whose standard cells cover 471,604 um². Before that
+netlist existed, the outline was planned from a stand-in of 30,000 cells at 20.7 um² each
+(0.621 mm², a core side of 2,148 um), and the measured area replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -659,25 +659,71 @@ netlist after scan insertion, with the measured cell area in place of the estima
      - Value
    * - SRAM area (ten macros)
      - 1.804 mm²
-   * - Standard-cell area, 30,000 x 20.7 um² (estimate)
-     - 0.621 mm²
+   * - Standard-cell area of the frozen netlist after scan insertion
+     - 0.472 mm²
    * - Keep-out, 200 x 200 um
      - 0.040 mm²
-   * - Core area, (1.804 + 0.621) / 0.53 + 0.040
-     - 4.615 mm²
-   * - Core side
-     - 2,148 um
-   * - Core ring, pad and seal-ring margin per side, 40 + 180 + 140 um
-     - 360 um
-   * - Die side, 2,148 + 2 x 360
-     - 2,868 um
-   * - Pad slots per side, (2,868 - 2 x 140 - 2 x 180) / 80
-     - 27 (68 um of filler)
+   * - Core area, (1.804 + 0.472) / 0.53 + 0.040
+     - 4.333 mm²
+   * - Core side, on the 0.48 um site grid
+     - 2,081.28 um
+   * - Core ring, pad and seal-ring margin per side, 40 + 180 + 140 um, on the 30.24 um grid
+     - 362.88 um
+   * - Die side, 2,081.28 + 2 x 362.88
+     - 2,807.04 um
+   * - Pad slots per side, (2,807.04 - 2 x 140 - 2 x 180) / 80
+     - 27
 
 The margin per side is the core ring (40 um, see Power), the pad (180 um, the corner cells are
 180 x 180 um), and 140 um outside the pads for the 70 um bond pads and the 70 um seal-ring
-offset. The busiest side needs 24 of the 27 slots, so the core sets the die and not the pads.
-Each 1,000 cells more or less than the estimate move the core side by about 9 um.
+offset. The core offset is rounded up to 30.24 um, the least common multiple of the site width
+and the row height. The busiest side needs 24 of the 27 slots, so the core sets the die and not
+the pads.
+
+Size in cells
+~~~~~~~~~~~~~
+
+With ``DELAY_DEPTH`` at 48, the top of its range, synthesis gives 23,707 standard cells and the
+routed chip 31,264 (G3). Both count every standard cell, with pads, pad fillers, filler cells and
+macros left out: the synthesis figure from the synthesis statistics, the routed one from the
+final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Synthesis
+     - Routed
+   * - Logic gates
+     - 16,116
+     - 16,116
+   * - Flip-flops
+     - 5,390
+     - 5,390
+   * - Integrated clock gates
+     - 63
+     - 149
+   * - Buffers
+     - 2,136
+     - 7,772
+   * - Delay cells
+     - 0
+     - 701
+   * - Tie cells
+     - 2
+     - 973
+   * - Antenna diodes
+     - 0
+     - 163
+   * - Total
+     - 23,707
+     - 31,264
+
+The logic is the same in both. The flow adds the clock trees and their gate clones, repair
+buffers, the hold and scan-in delay cells, a tie cell per load group and the antenna diodes. The
+routed cells cover 608,648 um², and with the macros they fill 55.8% of the core (G3 sign-off).
+The requirements' figure of about 30,000 cells is an estimate. No logic was added to reach it and
+none was cut.
 
 Macro rows
 ~~~~~~~~~~
