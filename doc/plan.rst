@@ -720,7 +720,8 @@ final DEF.
      - 31,264
 
 The logic is the same in both. The flow adds the clock trees and their gate clones, repair
-buffers, the hold and scan-in delay cells, a tie cell per load group and the antenna diodes. The
+buffers, the delay cells of the clock balance, the hold repair and the scan-in branches, tie
+cells placed near their loads, and the antenna diodes. The
 routed cells cover 608,648 um², and with the macros they fill 55.8% of the core (G3 sign-off).
 The requirements' figure of about 30,000 cells is an estimate. No logic was added to reach it and
 none was cut.
@@ -1022,10 +1023,10 @@ Depth sets the longest round trip and never the throughput, and it is the main a
 
 About 60 ns of ``L`` is spent inside the chip, so at the planned depth the pin electronics and
 the DUT may take up to about 250 ns. Each 16 entries add about 0.06 mm² of cells with their
-gates and read multiplexer, about a tenth of the cell estimate. ``DELAY_DEPTH`` is 48, the
-deepest that the specification accepts, which gives the pin electronics and the DUT the longest
-round trip (``L`` up to 47). It is also the depth whose cell count comes nearest the estimate,
-and no logic was added to reach the estimate.
+gates and read multiplexer, and about 2,500 cells and 850 flip-flops at synthesis (depth sweep
+S16, S32, S48). ``DELAY_DEPTH`` is 48, the deepest that the specification accepts, which gives
+the pin electronics and the DUT the longest round trip (``L`` up to 47, about 410 ns outside the
+chip). Its size is given under Size in cells.
 
 Power
 -----
@@ -1040,11 +1041,13 @@ chip and nothing is shared out between levels. The two workloads are the functio
 sustained march against a DUT that fails every read) and the shift run (random fill, with
 activity counted per 100 MHz period).
 
-The workload power is to be measured. For planning we take 120 mA of core current (about
-145 mW). The SRAMs account for about 40 mW of that, from the kit's typical-corner access
-energies (48 pJ a read and 59 pJ a write on a 2P 1024x32 port, 26 pJ a read of a 1P 1024x16),
-with a read and a write on three fail-map macros and a read of each of the four tables every
-cycle. This is an estimate.
+The grid was planned for 120 mA of core current (about 145 mW), an estimate made before any
+power was measured. The SRAMs account for about 40 mW of that, from the kit's typical-corner
+access energies (48 pJ a read and 59 pJ a write on a 2P 1024x32 port, 26 pJ a read of a 1P
+1024x16), with a read and a write on three fail-map macros and a read of each of the four tables
+every cycle. G3 measured 58.6 mW at the functional workload, 30.2 mW of it in the pad cells, and
+42.7 mW at the shift workload, at the typical corner, so the planning current is several times
+what the core draws.
 
 .. list-table::
    :header-rows: 1
@@ -1065,8 +1068,9 @@ cycle. This is an estimate.
    * - Total, 1.6% of 1.2 V
      - 19.2
 
-The sign-off IR check measured 3.94 mV on VDD and 3.66 mV on VSS for the whole path at the
-functional workload (run S8), about a fifth of the budget.
+The sign-off IR check measured 2.57 mV on VDD and 2.42 mV on VSS for the whole path at the
+functional workload, and 2.21 mV and 1.75 mV at the shift workload (G3), about a seventh of the
+budget.
 
 Core ring and pad connections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1165,12 +1169,13 @@ parallel, and the strap beside it.
 Hold buffers
 ------------
 
-Hold buffers must stay under 8% of the cell area in every mode. At the estimate that is about
-49,700 um², or about 3,000 ``sg13g2_dlygate4sd3_1`` cells. The main exposures are these.
+Hold buffers must stay under 8% of the cell area in every mode. At the routed cell area of G3,
+608,648 um², that is about 48,700 um², or about 3,000 ``sg13g2_dlygate4sd3_1`` cells. The main
+exposures are these.
 
 * SRAM inputs. The ten macros have about 2,450 input pins, and the address hold at the fast
   corner is about 0.34 ns (0.07 ns slews) against a register clock-to-output of about 0.15 ns.
-  One delay cell on each pin would be 40,000 um², 6.5% of the estimate, almost the whole
+  One delay cell on each pin would be 40,000 um², 6.6% of the cell area, almost the whole
   allowance. The clock tree therefore aims the macro clock pins (behind their wrapper gates)
   0.2 ns ahead of the registers that drive them. This clears most of the hold without delay
   cells, and the read path gains the same 0.2 ns. The offset counts against the 0.6 ns skew
@@ -1183,7 +1188,8 @@ Hold buffers must stay under 8% of the cell area in every mode. At the estimate 
 * Capture. All groups share the edge, and the tree is balanced to 0.6 ns per group as in
   functional mode.
 
-The hold-buffer area is reported per mode after routing and checked by our own script.
+The hold-buffer area is reported per mode after routing and checked by our own script. In G3
+it found 459 hold buffers, 1.22% of the cell area in every mode.
 
 FIFO to ``fail_flag``
 ---------------------
