@@ -631,13 +631,14 @@ and the reserved pads ``sg13g2_IOPadAnalog`` with no core connection.
      - 2 VDD, 2 VSS, IOVDD, IOVSS
      - 21
 
-Every side has at least one core VDD and one core VSS pad, and each VSS pad sits in the slot
-next to a VDD pad. The core supply pads are spread so that no two neighbouring VDD pads are more
-than 1.6 mm apart along the core ring, whose length is about 8.75 mm. With one pad on the north
-and east sides and two on the south and west, the north and east pads must lean toward the
-northeast corner. For example, measured counterclockwise along the ring from its southwest
-corner, VDD pads at 0.6 and 2.0 mm (south), 3.5 mm (east), 5.0 mm (north), and 6.6 and 8.0 mm
-(west) are at most 1.6 mm apart.
+Every side has at least one core VDD and one core VSS pad. On the east, south and west sides
+each VSS pad sits in the slot next to a VDD pad. On the north side the VDD pad is the sixth from
+the west and the VSS pad the sixth from the east, each between groups of five address pads, so
+that the address bits stay in order. Measured counterclockwise along the core edge from its
+south-west corner (8.33 mm round), the VDD pads stand at 0.43 and 0.84 mm (south), 2.80 mm
+(east), 5.79 mm (north), and 7.23 and 8.30 mm (west). The longest stretch without a VDD pad is
+3.0 mm, between the east and the north pad, against 1.45 mm on average. The sign-off IR check
+feeds the grid from these pads, so its figures (see Power) include this spread.
 
 Floorplan
 ---------
