@@ -637,7 +637,7 @@ the west and the VSS pad the sixth from the east, each between groups of five ad
 that the address bits stay in order. Measured counterclockwise along the core edge from its
 south-west corner (8.33 mm round), the VDD pads stand at 0.43 and 0.84 mm (south), 2.80 mm
 (east), 5.79 mm (north), and 7.23 and 8.30 mm (west). The longest stretch without a VDD pad is
-3.0 mm, between the east and the north pad, against 1.45 mm on average. The sign-off IR check
+3.0 mm, between the east and the north pad, against 1.39 mm on average. The sign-off IR check
 feeds the grid from these pads, so its figures (see Power) include this spread.
 
 Floorplan
@@ -1199,29 +1199,31 @@ FIFO to ``fail_flag``
 fail path), against the specification's limit of five. The path is checked by our own script
 on the netlist, which found three register stages on every path in G3.
 
-Figures to be measured
-----------------------
+Measured figures
+----------------
 
-These figures cannot be derived now. They are filled in from the runs and reported in the runs
-table and the README.
+The figures that the plan could not derive were measured on run G3 (commit fd8bb76), the latest
+full pass, and are reported with their sources in the runs table and the README.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Figure
-     - Source
-   * - Cell count and cell area after scan insertion
-     - synthesis and scan insertion, to be measured
+     - G3
+   * - Cells after synthesis, and routed
+     - 23,707 and 31,264 (Size in cells)
    * - Core side, die side and utilization
-     - floorplan at RTL freeze, to be measured
+     - 2,081.28 um, 2,807.04 um, 53.0% at RTL freeze and 55.8% routed
    * - Flip-flops per group and chain lengths
-     - scan insertion, to be measured
-   * - Setup and hold slack per mode and corner
-     - sign-off timing, to be measured
-   * - Insertion delay, skew and ``pat_clk`` tap lead
-     - clock tree, to be measured
-   * - Hold-buffer area per mode
-     - routed database, to be measured
-   * - Workload power and IR drop, functional and shift
-     - sign-off power and IR, to be measured
+     - 1,363, 1,288, 1,396 and 1,316, chains of 322 to 349 (integration notes, Scan)
+   * - Worst setup slack at the slow corner
+     - func 0.11 ns, mbist 0.11 ns, shift 0.19 ns, capture -0.42 ns (ring inputs, open)
+   * - Worst hold slack
+     - 0.047 ns (func, fast corner), met in every mode and corner
+   * - Insertion delay and skew at the slow corner
+     - func 2.93 ns and 0.51 ns, shift 3.16 ns and 0.58 ns
+   * - Hold buffers
+     - 459, 1.22% of the cell area in every mode
+   * - Workload power and IR drop
+     - func 58.6 mW and 2.57 mV (0.21%), shift 42.7 mW and 2.21 mV (0.18%)
