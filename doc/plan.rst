@@ -892,7 +892,7 @@ are characterized at -55 °C, while the standard-cell and pad models are at -40 
        the wire. Registered straight out of every macro.
    * - Pattern outputs and ``fail_flag``
      - 4.5 ns before the next ``pat_clk`` edge at the pin, 0 ns hold
-     - See below. At least 2.2 ns setup slack at the slow corner and 0.19 ns hold slack at the
+     - See below. In G3, 1.63 ns setup slack at the slow corner and 0.19 ns hold slack at the
        fast corner on the routed database, with ``pat_clk`` fed from the ``clk_core`` pad.
    * - ``rtn_data``
      - input delay 4.5 ns against ``clk_rx``, 0 ns minimum
@@ -968,9 +968,9 @@ but ``a`` cannot exceed the insertion delay less the pad, about 2.3 ns, and a la
 register would break the insertion limit. The tap is therefore at the ``clk_core`` pad itself,
 the earliest point, and the data lands 0.3 ns inside the window at the fast corner and 2.6 ns
 inside it at the slow corner. The output with the least setup slack, ``pat_data[1]``, keeps
-1.99 ns, because its register is farther from its pad. On the routed database the sign-off
-finds 0.19 ns of output hold slack at the fast corner, 0.42 ns at the typical corner, and at
-least 2.2 ns of setup slack on the pattern outputs at the slow corner. Delay cells in the 40
+1.99 ns, because its register is farther from its pad. On the G3 routed database the sign-off
+finds 0.19 ns of output hold slack at the fast corner (``pat_data[3]``), 0.43 ns at the typical
+corner, and 1.63 ns of setup slack at the slow corner (``pat_addr[3]``). Delay cells in the 40
 output paths could move the data towards the middle of the window, at the cost of as much setup
 slack.
 
