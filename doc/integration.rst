@@ -594,14 +594,16 @@ the implementation plan (Resets). At power-up:
    ``clk_rx``.
 #. Hold all three resets low for at least 400 ns with ``test_mode`` at its final value.
    ``test_mode`` may change only while ``rst_core_n`` is low.
-#. Release the resets in any order. Each domain takes requests from the second edge of its
-   clock after its release.
+#. Release the resets in any order. Each domain handles its first request at the first edge of
+   its clock after the synchronizer, two or three edges after the release.
 #. Wait for ``STATUS.receive started``, calibrate ``L`` as the interface specification
    describes (Receive path and latency), and write ``LATENCY``. Compares act only from then on.
 
-A reset of one domain alone clears that domain and both sides of every crossing it takes part
-in. The interface specification (Resets, and Resets during a transfer between clocks) gives the
-outcome for a transfer in flight.
+A reset of one domain alone clears that domain. A receive or core reset clears the receive FIFO
+on both sides. A ring reset clears the ring handshake on both sides, while a core reset leaves
+the ring side running and answers a request in flight with *refused*. The interface
+specification (Resets, and Resets during a transfer between clocks) gives the outcome for a
+transfer in flight.
 
 Register ring
 -------------
