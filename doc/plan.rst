@@ -95,6 +95,10 @@ leaves from the output registers at the same edge.
      - Output registers at the pads (``pat_addr``, ``pat_data``, ``pat_strobe``) and, from the
        same values, the delay-line write word.
 
+Synthesis merges the delay line's copies of the address and of data bits 12 to 15 with their pad
+registers, which are identical registers on group 3, so those pad registers also feed the delay
+line (G3 netlist). The other data bits run on groups 0 to 2 and keep separate copies.
+
 The delay line writes its entry at edge 8. After a stop, ``STATUS.running`` stays high until
 the last compared vector has left the fail map (see the fail path below).
 
