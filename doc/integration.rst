@@ -14,8 +14,8 @@ Pads
 The die is 2,807.04 um square and carries 89 pads: 69 signal pads, six core VDD and six core VSS
 pads, three IOVDD and three IOVSS pads, and two reserved analog pads. Every pad cell is 80 x
 180 um and abuts the four rails of the pad ring, VDD and VSS (core, 1.2 V) and IOVDD and IOVSS
-(pads, 3.3 V). Inputs are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, each timed
-into 10 pF. Every pad except the two reserved ones has a 70 x 70 um bond pad outside it. The
+(pads, 3.3 V). Inputs are ``sg13g2_IOPadIn``, and outputs ``sg13g2_IOPadOut16mA``, timed into
+a 10 pF board load. Every pad except the two reserved ones has a 70 x 70 um bond pad outside it. The
 tables give the order on each side as placed in the G3 layout, with the centre of each pad cell
 along its side in die coordinates (origin at the south-west die corner).
 
