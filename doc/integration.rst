@@ -5,8 +5,7 @@ Ovada-ALPG is delivered as a flat chip with its pad ring, seal ring and fill, so
 at board level. One chip serves one DUT site, and the register rings of the sites on a board are
 daisy-chained. The interface specification gives the pins, the register ring, every register
 and the outcome of every pair of requests that can meet. Figures below come from run G3 (commit
-fd8bb76), the latest full pass. G3 is not signed off (see Open
-items).
+fd8bb76), the latest full pass. G3 is not signed off (see Open items).
 
 Pads
 ----
