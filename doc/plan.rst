@@ -95,6 +95,10 @@ leaves from the output registers at the same edge.
      - Output registers at the pads (``pat_addr``, ``pat_data``, ``pat_strobe``) and, from the
        same values, the delay-line write word.
 
+Synthesis merges the delay line's copies of the address and of data bits 12 to 15 with their pad
+registers, which are identical registers on group 3, so those pad registers also feed the delay
+line (G3 netlist). The other data bits run on groups 0 to 2 and keep separate copies.
+
 The delay line writes its entry at edge 8. After a stop, ``STATUS.running`` stays high until
 the last compared vector has left the fail map (see the fail path below).
 
@@ -110,38 +114,40 @@ Edge F0 is the edge at which a word is read from the receive FIFO into its outpu
    * - Edge
      - What is registered
    * - F0
-     - FIFO output register.
+     - FIFO output register. At the same edge the delay line's output register takes the entry
+       written ``L`` cycles earlier.
    * - F1
-     - Compare operands: the returned word, after its run from the west strip, and the
-       delay-line entry written ``L`` cycles earlier.
+     - Fail vector ``(rtn ^ expected) & CMP_MASK``, gated by the compare enable, receive valid
+       and functional mode, with its address and the window check.
    * - F2
-     - Fail vector ``(rtn ^ expected) & CMP_MASK``, gated by the compare enable and receive
-       valid, with its address and the window check.
-   * - F3
      - ``fail_flag_func``. Fail-map port A address and enable registers, with the match against
        the two updates ahead.
+   * - F3
+     - Port A samples (read of the bitmap word, row counter and column word). The ``fail_flag``
+       pad register.
    * - F4
-     - Port A samples (read of the bitmap word, row counter and column word).
-   * - F5
      - Read words registered straight out of the macros. Port B address, mask and enable
        registers.
-   * - F6
+   * - F5
      - Port B samples the new words (write).
 
-``fail_flag_func`` passes the mode multiplexer into the pad register at F4, so ``fail_flag``
-follows the FIFO output register by four core cycles, against the specification's limit of five.
+``fail_flag_func`` passes the mode multiplexer into the pad register at F3, so ``fail_flag``
+follows the FIFO output register by three core cycles, against the specification's limit of five.
 The multiplexer stands in front of the pad register because every output must come straight from
-a register, which keeps the data's place in the output window the same for every pin. A vector that leaves at edge 7 of the pattern pipeline in cycle
-``T`` is read from the FIFO in cycle ``T + L`` and written into the map at ``T + L + 6``. The
-register file keeps ``STATUS.running`` high for ``L + 12`` cycles after the last vector leaves,
-which covers the update path with six cycles to spare.
+a register, which keeps the data's place in the output window the same for every pin. The
+returned word is compared straight from the FIFO output register, so its run from the west strip
+and the delay line's read multiplexer share the cycle after F0. A vector that leaves at edge 7 of
+the pattern pipeline in cycle ``T`` is read from the FIFO in cycle ``T + L`` and written into the
+map at edge ``T + L + 6``. The register file keeps ``STATUS.running`` high for ``L + 12`` cycles
+after the last vector's cycle on the pins, which covers the update path with seven cycles to
+spare.
 
 Fail-map read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every update reads port A at F4 and writes port B at F6, two edges later. Port B's address,
-bit mask and enables come from registers loaded at F5. Only its data is formed in the cycle
-after F5 from the read register (bit set, count incremented with saturation, must-repair flag
+Every update reads port A at F3 and writes port B at F5, two edges later. Port B's address,
+bit mask and enables come from registers loaded at F4. Only its data is formed in the cycle
+after F4 from the read register (bit set, count incremented with saturation, must-repair flag
 against the threshold). The counters count only new fails, that is updates whose bitmap bit
 was still clear.
 
@@ -227,7 +233,8 @@ Clocks
    * - ``clk_core``
      - south pad
      - 100 MHz
-     - the four group gates and their clones, ``pat_clk``, and the phase counter directly
+     - the four group gates and their clones, ``pat_clk``, and directly the phase counter and
+       the ``fail_flag`` pad register
    * - ``clk_grp[3:0]``
      - gates ``u_grp_gate0`` to ``u_grp_gate3``
      - 100 MHz, 25 MHz in shift
@@ -306,12 +313,25 @@ The tree is built by the flow's own script in four steps.
 #. Local trees. Below each gate clone, lower gate and clock mux, one buffer drives a tree built
    upwards from the registers. They are cut across the longer side of their spread into groups
    of at most eight within 400 um, each with an ``sg13g2_buf_8`` at its centre, and those
-   buffers are grouped the same way up to the root. The stock tree builder branches by two above
-   its clusters and came out two levels deeper.
+   buffers are grouped the same way up to the root, each level spanning at most twice the level
+   below. The stock tree builder branches by two above its clusters and came out two levels
+   deeper. The registers on ungated ``clk_core`` get a ``sg13g2_buf_8`` per region in place of
+   a gate clone, and each group's gate enable, which reaches every clone of the group, gets a
+   buffer tree of its own.
 #. Balance. Every gate clone gets a chain in front of its clock pin, of delay cells and then
    buffers, so that its latest register comes to the latest register of the whole tree, the
    target. The last cell of every chain is a buffer, so no delay cell drives a clock pin. The
    SRAM clock pins are aimed 0.2 ns early (see Hold buffers).
+
+The ``clk_rx`` and ``ring_clk`` pads each drive a ``sg13g2_buf_16`` beside the pad, which drives
+the domain's clock mux at the centre of its registers. The ``pat_clk`` gate is fed by a
+``sg13g2_buf_16`` beside the ``clk_core`` pad and one repeater halfway up the east strip, ahead
+of the root buffer.
+
+In G3 the script cut the core at band heights 555, 1183, 1689 and 2104 um and at columns 582,
+1288 and 1993 um (die coordinates). The trunk has 25 buffers and 91 loads (gate clones and the
+buffers of ungated registers), the local trees 1,050 buffers and the gate enables 13. Balancing
+aimed every load at 2.85 ns at placement and added 181 cells in two rounds.
 
 Clock nets are routed on Metal4 and Metal5 and signals on Metal2 to Metal5, and TopMetal1 and
 TopMetal2 carry only the grid and the pad connections. The floorplan check holds the top routing
@@ -352,12 +372,12 @@ slowest of its kind in the built tree's paths on the global routes.
    * - Limit of the specification
      - 3.5
 
-No single branch has every part at its largest. The balanced tree came to 2.86 ns at placement,
-2.83 ns on the global routes and 2.92 ns on the routed database with extracted parasitics, so
-the 0.7 ns left covers extraction and the detours of detailed routing. Skew is held to 0.6 ns
-within each clock domain and within each shift group. On the routed database the functional
-domain, SRAM clock pins included, spreads over 0.41 ns at the slow corner and each shift group
-over at most 0.37 ns.
+No single branch has every part at its largest. On the G3 routed database with extracted
+parasitics the latest register of the functional tree is 2.93 ns from the pad at the slow
+corner, and in shift the latest is 3.16 ns, a ring register of group 3 behind the ring clock
+mux. Skew is held to 0.6 ns within each clock domain and within each shift group. In G3 the
+functional domain, SRAM clock pins included, spreads over 0.51 ns at the slow corner, and the
+shift groups over 0.41, 0.35, 0.36 and 0.58 ns (own clock-tree report).
 
 Resets
 ------
@@ -383,15 +403,19 @@ synchronizer, and the synchronizers and the phase counter are kept off the chain
 therefore never reset a domain, and automatic test pattern generation controls the resets
 directly in capture.
 
-A FIFO or handshake between two domains is cleared as a whole when either side's reset
-asserts, because each side's synchronized reset is synchronized again into the other domain.
+A crossing between two domains is cleared as a whole when either side's reset asserts. The receive
+FIFO does it with a clear handshake: the core side holds a clear request until the receive side
+has answered it, and each direction has its own synchronizer. The ring handshake takes the ring
+reset into the core through a synchronizer. A core reset does not cross into the ring domain.
+Instead the core side answers every request it sees while in reset with status *refused*, so the
+two toggles stay in step.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 A reset must stay low until every register behind it, including the far side of each crossing,
-has seen it. Pipelines clear at the first edge at which the synchronized reset is low, so the
-longest chain is a synchronizer followed by a second synchronizer in the slowest domain.
+has seen it. Pipelines clear at the first edge at which the synchronized reset is low. A
+synchronizer takes up to three edges of its clock from the pin.
 
 .. list-table::
    :header-rows: 1
@@ -400,18 +424,21 @@ longest chain is a synchronizer followed by a second synchronizer in the slowest
    * - Chain
      - Steps
      - Time (ns)
-   * - ``rst_core_n`` into the ring handshake
-     - core synchronizer 3 x 10 ns, then ring synchronizer 3 x 50 ns, then the clearing edge
-     - 230
    * - ``rst_ring_n`` into the core side of the handshake
-     - ring synchronizer 3 x 50 ns, then core synchronizer 3 x 10 ns, then the clearing edge
+     - ring synchronizer 3 x 50 ns, then its core synchronizer 3 x 10 ns, then the clearing edge
      - 190
-   * - ``rst_rx_n`` and ``rst_core_n`` across the FIFO
-     - 3 x 10 ns, then 3 x 10 ns, then the clearing edge
-     - 70
+   * - ``rst_rx_n`` across the FIFO
+     - receive synchronizer 3 x 10 ns, the clear register, then the core's synchronizer
+       3 x 10 ns and the clearing edge
+     - 80
+   * - ``rst_core_n`` in the core
+     - core synchronizer 3 x 10 ns, then the clearing edge
+     - 40
 
-The longest chain is 230 ns. The specification's minimum of 400 ns (40 core and receive
-cycles, 8 ring cycles) is a whole number of ring cycles and leaves 170 ns of margin.
+A core reset clears the FIFO's write side through the clear handshake, which waits for the
+answer and so needs no length of its own, only a running ``clk_rx``. The longest chain is
+190 ns. The specification's minimum of 400 ns (40 core and receive cycles, 8 ring cycles) is a
+whole number of ring cycles and leaves 210 ns of margin.
 
 Crossings
 ---------
@@ -490,9 +517,9 @@ after the register file's decode and the fail map six, inside the ten counted ab
 Reset crossings
 ~~~~~~~~~~~~~~~
 
-Each domain's synchronized reset crosses into its neighbours through a further two-stage
-synchronizer, between core and receive for the FIFO and between core and ring for the
-handshake. A reset is a level held for at least 400 ns, so a level synchronizer is enough.
+The receive side's clear crosses into the core, and the core's clear request into the receive
+side, each through a two-stage synchronizer. The ring's synchronized reset crosses into the core
+the same way. A reset is a level held for at least 400 ns, so a level synchronizer is enough.
 
 Modes and scan
 --------------
@@ -501,19 +528,24 @@ Modes and scan
 as functional. In scan mode ``scan_en`` selects shift (1) or capture (0). The sign-off times four
 modes: ``func``, ``mbist``, ``shift`` and ``capture``.
 
-Every flip-flop is a scan flip-flop except the reset synchronizers, the phase counter and the
-``fail_flag`` pad register, which carries the phase marker in scan mode. The
-scan flip-flops are stitched into sixteen chains by the flow after synthesis. Chains ``4g`` to
-``4g+3`` form group ``g``. Each group holds about a quarter of the
-flip-flops, and a chain never leaves its group. Chain ``c``
-shifts in from ``rtn_data[c]`` and out to ``pat_data[c]``. The last register of chain ``c`` is
-the pad register of ``pat_data[c]``, which runs on group ``c / 4`` for that reason, so that the
-pad needs no scan multiplexer. The assignment of units to groups is given under Clocks.
-At 48 entries the delay line alone holds 2,609 flip-flops, half of the 5,200 scan flip-flops, so
-its entries are spread over all four group clocks and the self-test moves to group 0, next to
-the six fail-map macros it mostly drives. The chains of groups 0 to 3 then hold 1,309, 1,284,
-1,319 and 1,288 flip-flops, within 2% of a quarter, and chains in one group differ in length by
-one at most.
+Every flip-flop is a scan flip-flop except 27 plain ones: the two stages of each of the twelve
+synchronizers (three for the resets, four for the FIFO's write pointer, two for its clear
+handshake, and the ring's request, acknowledge and reset synchronizers), the two bits of the
+phase counter, and the ``fail_flag`` pad register, which carries the phase marker in scan mode.
+The scan flip-flops are stitched into sixteen chains by the flow after global placement. Chains
+``4g`` to ``4g+3`` form group ``g``. Each group holds about a quarter of the flip-flops, and a
+chain never leaves its group. Chain ``c`` shifts in from ``rtn_data[c]`` and out to
+``pat_data[c]``. The last register of chain ``c`` is the pad register of ``pat_data[c]``, which
+runs on group ``c / 4`` for that reason, so that the pad needs no scan multiplexer. For bits 12
+to 15 the pad register and the delay line's copy of the same bit are identical registers on
+group 3, and synthesis merged each pair, so one register ends the chain, drives the pad and
+feeds the delay line. The assignment of units to groups is given under Clocks.
+
+At 48 entries the delay line alone holds 2,609 flip-flops, about half of the 5,363 scan
+flip-flops, so its entries are spread over all four group clocks and the self-test moves to
+group 0, next to the six fail-map macros it mostly drives. In G3 the groups hold 1,363, 1,288,
+1,396 and 1,316 flip-flops, within 4.2% of a quarter, and chains in one group differ in length
+by one at most (340 and 341, 322, 349, and 329).
 
 The groups are placed without regions. We tried four regions cutting the core (the west part
 below and above the middle channel, the east strip likewise), with a free global placement
@@ -603,13 +635,14 @@ and the reserved pads ``sg13g2_IOPadAnalog`` with no core connection.
      - 2 VDD, 2 VSS, IOVDD, IOVSS
      - 21
 
-Every side has at least one core VDD and one core VSS pad, and each VSS pad sits in the slot
-next to a VDD pad. The core supply pads are spread so that no two neighbouring VDD pads are more
-than 1.6 mm apart along the core ring, whose length is about 8.75 mm. With one pad on the north
-and east sides and two on the south and west, the north and east pads must lean toward the
-northeast corner. For example, measured counterclockwise along the ring from its southwest
-corner, VDD pads at 0.6 and 2.0 mm (south), 3.5 mm (east), 5.0 mm (north), and 6.6 and 8.0 mm
-(west) are at most 1.6 mm apart.
+Every side has at least one core VDD and one core VSS pad. On the east, south and west sides
+each VSS pad sits in the slot next to a VDD pad. On the north side the VDD pad is the sixth from
+the west and the VSS pad the sixth from the east, each between groups of five address pads, so
+that the address bits stay in order. Measured counterclockwise along the core edge from its
+south-west corner (8.33 mm round), the VDD pads stand at 0.43 and 0.84 mm (south), 2.80 mm
+(east), 5.79 mm (north), and 7.23 and 8.30 mm (west). The longest stretch without a VDD pad is
+3.0 mm, between the east and the north pad, against 1.39 mm on average. The sign-off IR check
+feeds the grid from these pads, so its figures (see Power) include this spread.
 
 Floorplan
 ---------
@@ -618,10 +651,10 @@ Die and core
 ~~~~~~~~~~~~
 
 The die is square, and the core side is set so that standard cells and SRAMs fill 53% of the
-core area less the keep-out. The cell area in the table below is the estimate of 30,000 cells at
-an average of 20.7 um² each. That average assumes about a sixth of the cells are scan
-flip-flops (``sg13g2_sdfrbpq_1``, 63.5 um²). The outline is fixed at RTL freeze from the frozen
-netlist after scan insertion, with the measured cell area in place of the estimate.
+core area less the keep-out. The outline was fixed at RTL freeze (commit a28c08b) from the
+frozen netlist after scan insertion, whose standard cells cover 471,604 um². Before that
+netlist existed, the outline was planned from a stand-in of 30,000 cells at 20.7 um² each
+(0.621 mm², a core side of 2,148 um), and the measured area replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -631,25 +664,72 @@ netlist after scan insertion, with the measured cell area in place of the estima
      - Value
    * - SRAM area (ten macros)
      - 1.804 mm²
-   * - Standard-cell area, 30,000 x 20.7 um² (estimate)
-     - 0.621 mm²
+   * - Standard-cell area of the frozen netlist after scan insertion
+     - 0.472 mm²
    * - Keep-out, 200 x 200 um
      - 0.040 mm²
-   * - Core area, (1.804 + 0.621) / 0.53 + 0.040
-     - 4.615 mm²
-   * - Core side
-     - 2,148 um
-   * - Core ring, pad and seal-ring margin per side, 40 + 180 + 140 um
-     - 360 um
-   * - Die side, 2,148 + 2 x 360
-     - 2,868 um
-   * - Pad slots per side, (2,868 - 2 x 140 - 2 x 180) / 80
-     - 27 (68 um of filler)
+   * - Core area, (1.804 + 0.472) / 0.53 + 0.040
+     - 4.333 mm²
+   * - Core side, on the 0.48 um site grid
+     - 2,081.28 um
+   * - Core ring, pad and seal-ring margin per side, 40 + 180 + 140 um, on the 30.24 um grid
+     - 362.88 um
+   * - Die side, 2,081.28 + 2 x 362.88
+     - 2,807.04 um
+   * - Pad slots per side, (2,807.04 - 2 x 140 - 2 x 180) / 80
+     - 27
 
 The margin per side is the core ring (40 um, see Power), the pad (180 um, the corner cells are
 180 x 180 um), and 140 um outside the pads for the 70 um bond pads and the 70 um seal-ring
-offset. The busiest side needs 24 of the 27 slots, so the core sets the die and not the pads.
-Each 1,000 cells more or less than the estimate move the core side by about 9 um.
+offset. The core offset is rounded up to 30.24 um, the least common multiple of the site width
+and the row height. The busiest side needs 24 of the 27 slots, so the core sets the die and not
+the pads.
+
+Size in cells
+~~~~~~~~~~~~~
+
+With ``DELAY_DEPTH`` at 48, the top of its range, synthesis gives 23,707 standard cells and the
+routed chip 31,264 (G3). Both count every standard cell, with pads, pad fillers, filler cells and
+macros left out: the synthesis figure from the synthesis statistics, the routed one from the
+final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Synthesis
+     - Routed
+   * - Logic gates
+     - 16,116
+     - 16,116
+   * - Flip-flops
+     - 5,390
+     - 5,390
+   * - Integrated clock gates
+     - 63
+     - 149
+   * - Buffers
+     - 2,136
+     - 7,772
+   * - Delay cells
+     - 0
+     - 701
+   * - Tie cells
+     - 2
+     - 973
+   * - Antenna diodes
+     - 0
+     - 163
+   * - Total
+     - 23,707
+     - 31,264
+
+The logic is the same in both. The flow adds the clock trees and their gate clones, repair
+buffers, the delay cells of the clock balance, the hold repair and the scan-in branches, tie
+cells placed near their loads, and the antenna diodes. The
+routed cells cover 608,648 um², and with the macros they fill 55.8% of the core (G3 sign-off).
+The requirements' figure of about 30,000 cells is an estimate. No logic was added to reach it and
+none was cut.
 
 Macro rows
 ~~~~~~~~~~
@@ -816,7 +896,7 @@ are characterized at -55 °C, while the standard-cell and pad models are at -40 
        the wire. Registered straight out of every macro.
    * - Pattern outputs and ``fail_flag``
      - 4.5 ns before the next ``pat_clk`` edge at the pin, 0 ns hold
-     - See below. At least 2.2 ns setup slack at the slow corner and 0.19 ns hold slack at the
+     - See below. In G3, 1.63 ns setup slack at the slow corner and 0.19 ns hold slack at the
        fast corner on the routed database, with ``pat_clk`` fed from the ``clk_core`` pad.
    * - ``rtn_data``
      - input delay 4.5 ns against ``clk_rx``, 0 ns minimum
@@ -892,9 +972,9 @@ but ``a`` cannot exceed the insertion delay less the pad, about 2.3 ns, and a la
 register would break the insertion limit. The tap is therefore at the ``clk_core`` pad itself,
 the earliest point, and the data lands 0.3 ns inside the window at the fast corner and 2.6 ns
 inside it at the slow corner. The output with the least setup slack, ``pat_data[1]``, keeps
-1.99 ns, because its register is farther from its pad. On the routed database the sign-off
-finds 0.19 ns of output hold slack at the fast corner, 0.42 ns at the typical corner, and at
-least 2.2 ns of setup slack on the pattern outputs at the slow corner. Delay cells in the 40
+1.99 ns, because its register is farther from its pad. On the G3 routed database the sign-off
+finds 0.19 ns of output hold slack at the fast corner (``pat_data[3]``), 0.43 ns at the typical
+corner, and 1.63 ns of setup slack at the slow corner (``pat_addr[3]``). Delay cells in the 40
 output paths could move the data towards the middle of the window, at the cost of as much setup
 slack.
 
@@ -948,10 +1028,10 @@ Depth sets the longest round trip and never the throughput, and it is the main a
 
 About 60 ns of ``L`` is spent inside the chip, so at the planned depth the pin electronics and
 the DUT may take up to about 250 ns. Each 16 entries add about 0.06 mm² of cells with their
-gates and read multiplexer, about a tenth of the cell estimate. ``DELAY_DEPTH`` is 48, the
-deepest that the specification accepts, which gives the pin electronics and the DUT the longest
-round trip (``L`` up to 47). It is also the depth whose cell count comes nearest the estimate,
-and no logic was added to reach the estimate.
+gates and read multiplexer, and about 2,500 cells and 850 flip-flops at synthesis (depth sweep
+S16, S32, S48). ``DELAY_DEPTH`` is 48, the deepest that the specification accepts, which gives
+the pin electronics and the DUT the longest round trip (``L`` up to 47, about 410 ns outside the
+chip). Its size is given under Size in cells.
 
 Power
 -----
@@ -966,11 +1046,13 @@ chip and nothing is shared out between levels. The two workloads are the functio
 sustained march against a DUT that fails every read) and the shift run (random fill, with
 activity counted per 100 MHz period).
 
-The workload power is to be measured. For planning we take 120 mA of core current (about
-145 mW). The SRAMs account for about 40 mW of that, from the kit's typical-corner access
-energies (48 pJ a read and 59 pJ a write on a 2P 1024x32 port, 26 pJ a read of a 1P 1024x16),
-with a read and a write on three fail-map macros and a read of each of the four tables every
-cycle. This is an estimate.
+The grid was planned for 120 mA of core current (about 145 mW), an estimate made before any
+power was measured. The SRAMs account for about 40 mW of that, from the kit's typical-corner
+access energies (48 pJ a read and 59 pJ a write on a 2P 1024x32 port, 26 pJ a read of a 1P
+1024x16), with a read and a write on three fail-map macros and a read of each of the four tables
+every cycle. G3 measured 58.6 mW at the functional workload, 30.2 mW of it in the pad cells, and
+42.7 mW at the shift workload, at the typical corner, so the planning current is several times
+what the core draws.
 
 .. list-table::
    :header-rows: 1
@@ -991,8 +1073,9 @@ cycle. This is an estimate.
    * - Total, 1.6% of 1.2 V
      - 19.2
 
-The sign-off IR check measured 3.94 mV on VDD and 3.66 mV on VSS for the whole path at the
-functional workload (run S8), about a fifth of the budget.
+The sign-off IR check measured 2.57 mV on VDD and 2.42 mV on VSS for the whole path at the
+functional workload, and 2.21 mV and 1.75 mV at the shift workload (G3), about a seventh of the
+budget.
 
 Core ring and pad connections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1091,12 +1174,13 @@ parallel, and the strap beside it.
 Hold buffers
 ------------
 
-Hold buffers must stay under 8% of the cell area in every mode. At the estimate that is about
-49,700 um², or about 3,000 ``sg13g2_dlygate4sd3_1`` cells. The main exposures are these.
+Hold buffers must stay under 8% of the cell area in every mode. At the routed cell area of G3,
+608,648 um², that is about 48,700 um², or about 3,000 ``sg13g2_dlygate4sd3_1`` cells. The main
+exposures are these.
 
 * SRAM inputs. The ten macros have about 2,450 input pins, and the address hold at the fast
   corner is about 0.34 ns (0.07 ns slews) against a register clock-to-output of about 0.15 ns.
-  One delay cell on each pin would be 40,000 um², 6.5% of the estimate, almost the whole
+  One delay cell on each pin would be 40,000 um², 6.6% of the cell area, almost the whole
   allowance. The clock tree therefore aims the macro clock pins (behind their wrapper gates)
   0.2 ns ahead of the registers that drive them. This clears most of the hold without delay
   cells, and the read path gains the same 0.2 ns. The offset counts against the 0.6 ns skew
@@ -1109,38 +1193,41 @@ Hold buffers must stay under 8% of the cell area in every mode. At the estimate 
 * Capture. All groups share the edge, and the tree is balanced to 0.6 ns per group as in
   functional mode.
 
-The hold-buffer area is reported per mode after routing and checked by our own script.
+The hold-buffer area is reported per mode after routing and checked by our own script. In G3
+it found 459 hold buffers, 1.22% of the cell area in every mode.
 
 FIFO to ``fail_flag``
 ---------------------
 
-``fail_flag`` follows the FIFO output register by four core cycles (edges F1 to F4 of the
+``fail_flag`` follows the FIFO output register by three core cycles (edges F1 to F3 of the
 fail path), against the specification's limit of five. The path is checked by our own script
-on the netlist.
+on the netlist, which found three register stages on every path in G3.
 
-Figures to be measured
-----------------------
+Measured figures
+----------------
 
-These figures cannot be derived now. They are filled in from the runs and reported in the runs
-table and the README.
+The figures that the plan could not derive were measured on run G3 (commit fd8bb76), the latest
+full pass, and are reported with their sources in the runs table and the README.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Figure
-     - Source
-   * - Cell count and cell area after scan insertion
-     - synthesis and scan insertion, to be measured
+     - G3
+   * - Cells after synthesis, and routed
+     - 23,707 and 31,264 (Size in cells)
    * - Core side, die side and utilization
-     - floorplan at RTL freeze, to be measured
+     - 2,081.28 um, 2,807.04 um, 53.0% at RTL freeze and 55.8% routed
    * - Flip-flops per group and chain lengths
-     - scan insertion, to be measured
-   * - Setup and hold slack per mode and corner
-     - sign-off timing, to be measured
-   * - Insertion delay, skew and ``pat_clk`` tap lead
-     - clock tree, to be measured
-   * - Hold-buffer area per mode
-     - routed database, to be measured
-   * - Workload power and IR drop, functional and shift
-     - sign-off power and IR, to be measured
+     - 1,363, 1,288, 1,396 and 1,316, chains of 322 to 349 (integration notes, Scan)
+   * - Worst setup slack at the slow corner
+     - func 0.11 ns, mbist 0.11 ns, shift 0.19 ns, capture -0.42 ns (ring inputs, open)
+   * - Worst hold slack
+     - 0.047 ns (func, fast corner), met in every mode and corner
+   * - Insertion delay and skew at the slow corner
+     - func 2.93 ns and 0.51 ns, shift 3.16 ns and 0.58 ns
+   * - Hold buffers
+     - 459, 1.22% of the cell area in every mode
+   * - Workload power and IR drop
+     - func 58.6 mW and 2.57 mV (0.21%), shift 42.7 mW and 2.21 mV (0.18%)
