@@ -132,3 +132,10 @@ clean:
 # Layout picture committed under runs/
 picture: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) PICTURE=runs/placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
+
+# IR drop reports and maps for each mode's workload, from the two sign-off runs
+IR_REPORTS := $(HANDOFF)/reports
+.PHONY: ir-reports
+ir-reports:
+	$(PYTHON_EXE) flow/scripts/ir_reports.py build/flow/6_final.def signoff/ovada.limits.toml $(IR_REPORTS) \
+	    func=$(SIGNOFF_OUT) shift=build/signoff/ovada_shift
