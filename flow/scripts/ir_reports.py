@@ -278,7 +278,7 @@ def write_report(out_dir, mode, directory, die, keepouts, limit_pct):
         "",
         f"Sign-off output   {directory}",
         f"Database          build/flow/6_final.odb, sha256 {report['odb_hash']}",
-        f"Workload          {report['workload']} in mode {mode}, {figures['workload_ns']:.1f} ns simulated, "
+        f"Workload          {report['workload']} in mode {mode}, activity over {figures['workload_ns']:.1f} ns, "
         f"power at {report['corner']}",
         f"Power             {total_mw:.2f} mW in all, {pad_mw:.2f} mW in the pads, "
         f"{total_mw - pad_mw:.2f} mW in the core",
