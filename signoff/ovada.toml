@@ -71,9 +71,13 @@ model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v", "tb/models/bench_sram_a
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/bench_sram_array.v"]
 
+# Activity is counted over the window that the workload prints: the whole march in functional
+# mode, and the second full load of random fill in shift.
 [power]
 workload = "$power_workload"
 mode = "$power_mode"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 
 # Clock-domain crossings (interface specification, Clocks and resets)
 [[crossing]]

@@ -181,6 +181,8 @@ module ovada_tb;
         logic [15:0] data;
     } vector_t;
 
+    real         first_vector_ns;
+    real         last_vector_ns;
     logic [15:0] dut_memory [int unsigned];
     logic [15:0] dut_xor [int unsigned];
     logic [15:0] global_xor = 16'h0;
@@ -238,6 +240,9 @@ module ovada_tb;
                 vector.address = pat_addr;
                 vector.data = pat_data;
                 vectors_seen.push_back(vector);
+                if (vectors_seen.size() == 1)
+                    first_vector_ns = $realtime / 1ns;
+                last_vector_ns = $realtime / 1ns;
                 last_vector_cycle = pat_cycle;
                 if (pat_strobe == STROBE_READ)
                     read_fails[pat_cycle] = ((answer ^ pat_data) & compare_mask) != 16'h0;
@@ -1077,6 +1082,10 @@ module ovada_tb;
                  vectors_seen.size(), vectors_seen.size() > 0 ? last_cycle - first_cycle + 1 : 0, updates, longest);
         $display("FIGURE vectors_per_cycle %0.4f", vectors_per_cycle);
         $display("FIGURE updates_per_cycle %0.4f", updates_per_cycle);
+
+        // Power window: the march from its first vector to its last fail-map update
+        $display("FIGURE power_start_ns %0.1f", first_vector_ns);
+        $display("FIGURE power_end_ns %0.1f", last_vector_ns + 10.0 * (latency + flag_distance + 2));
     endtask
 
     task automatic test_patterns();
@@ -1860,13 +1869,21 @@ module ovada_tb;
             fail_check($sformatf("%s: pat_clk rose %0d times in shift", label, pat_clk_rises - rises));
     endtask
 
+    // clk_core edges for one load of every chain: 400 shifts per group, above the longest chain
+    localparam int SHIFT_LOAD_EDGES = 1600;
+
     task automatic test_shift();
         longint rises;
         scan_fill_on = 1'b1;
         power_up(2'b10, 1'b1);
         rst_rx_n = 1'b1;
         marker_phase = -1;
-        shift_cycles(400, "shift");
+
+        // One full load of random fill, then the power window over a second one
+        shift_cycles(SHIFT_LOAD_EDGES, "shift");
+        $display("FIGURE power_start_ns %0.1f", $realtime / 1ns);
+        shift_cycles(SHIFT_LOAD_EDGES, "shift, second load");
+        $display("FIGURE power_end_ns %0.1f", $realtime / 1ns);
 
         // Capture from phase 0
         for (int k = 0; k < 4 && !fail_flag; k++)
