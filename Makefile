@@ -49,22 +49,90 @@ $(FINAL_GDS): build/flow/6_final.odb flow/scripts/stream_gds.py flow/scripts/sea
 
 gds: $(FINAL_GDS)
 
-# Hand-off views: GDS, netlist, LEF, Liberty and SPEF at both corners, and the functional SDC
+# Hand-off views and per-mode hold reports, from the final database and sign-off's output for it
+# Sign-off's SPEF goes out as it was judged, so sign-off must have read this very database: its
+# report records the database's checksum.
 HANDOFF := build/handoff
-handoff: $(FINAL_GDS) build/flow/6_final.v flow/scripts/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	    FLOW_DIR=$(abspath flow) RESULTS=$(abspath build/flow) HANDOFF=$(abspath $(HANDOFF)) CORNER=$$corner \
-	        openroad -exit -no_splash -threads $(JOBS) flow/scripts/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
-	        || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	cp $(FINAL_GDS) build/flow/6_final.v $(HANDOFF)/
+SIGNOFF_OUT := build/signoff/ovada
+HANDOFF_MODES := func mbist shift capture
+HANDOFF_ODB := build/flow/6_final.odb
+HANDOFF_RUN := openroad -exit -no_splash -threads 1
+HANDOFF_ENV = FLOW_DIR=$(abspath flow) ODB=$(abspath $(HANDOFF_ODB)) HANDOFF=$(abspath $(HANDOFF))
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+signoff_spef = $(abspath $(SIGNOFF_OUT))/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+HOLD_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF)/reports/hold_$(mode)_$(corner).rpt))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ovada_chip,.gds .v .pg.v .lef _slow.lib _fast.lib _slow.spef _typ.spef \
+    _fast.spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_CHECKS := $(HANDOFF)/checks/timing_model_slow.rpt $(HANDOFF)/checks/timing_model_fast.rpt \
+    $(HANDOFF)/checks/views.rpt
+
+handoff: $(HANDOFF_VIEWS) $(HOLD_REPORTS) $(HANDOFF)/reports/hold_buffers.rpt $(HANDOFF_CHECKS)
+	tail -qn1 $(HOLD_REPORTS) $(HANDOFF)/reports/hold_buffers.rpt | tee $(HANDOFF)/reports/hold_summary.rpt
+	tail -qn1 $(HANDOFF_CHECKS)
+
+$(HANDOFF)/signoff_database.sha256: $(HANDOFF_ODB) $(SIGNOFF_OUT)/report.json
+	@mkdir -p $(@D)
+	sha256sum < $(HANDOFF_ODB) | cut -d' ' -f1 > $@.new
+	grep -q "\"$(HANDOFF_ODB)\": \"$$(cat $@.new)\"" $(SIGNOFF_OUT)/report.json \
+	    || { rm $@.new; echo "$(SIGNOFF_OUT) is not sign-off of $(HANDOFF_ODB): run make signoff"; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF)/ovada_chip.gds: $(FINAL_GDS) $(HANDOFF)/signoff_database.sha256
+	cp $< $@
+
+$(HANDOFF)/ovada_chip.v: build/flow/6_final.v $(HANDOFF)/signoff_database.sha256
+	cp $< $@
+
+$(HANDOFF)/ovada_chip_%.spef: $(HANDOFF)/signoff_database.sha256
+	cp $(call signoff_spef,$*) $@
+
+# Timing model of one corner; the slow session also writes the LEF and the netlist with supplies
+$(HANDOFF)/ovada_chip_%.lib: $(HANDOFF)/signoff_database.sha256 flow/scripts/handoff.tcl flow/scripts/load.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF)/logs
+	$(HANDOFF_ENV) CORNER=$* SPEF=$(call signoff_spef,$*) $(HANDOFF_RUN) flow/scripts/handoff.tcl \
+	    > $(HANDOFF)/logs/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF)/logs/handoff_$*.log; exit 1; }
+
+$(HANDOFF)/ovada_chip.lef $(HANDOFF)/ovada_chip.pg.v: $(HANDOFF)/ovada_chip_slow.lib ;
+
+# Hold of one mode at one corner; the slow session also writes the mode's SDC
+$(HANDOFF)/reports/hold_%.rpt: $(HANDOFF)/signoff_database.sha256 flow/scripts/hold_report.tcl flow/scripts/load.tcl \
+    $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    SPEF=$(call signoff_spef,$(word 2,$(subst _, ,$*))) SIGNOFF_REPORT=$(abspath $(SIGNOFF_OUT))/report.json \
+	    $(HANDOFF_RUN) flow/scripts/hold_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(HANDOFF)/ovada_chip_%.sdc: $(HANDOFF)/reports/hold_%_slow.rpt ;
+
+# Hold buffers by the repair mode that inserted them
+$(HANDOFF)/reports/hold_buffers.rpt: $(HANDOFF)/signoff_database.sha256 scripts/hold_buffers.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) $(HANDOFF_RUN) scripts/hold_buffers.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+# Checks on the views
+$(HANDOFF)/checks/timing_model_%.rpt: $(HANDOFF)/ovada_chip_%.lib scripts/check_timing_model.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) CORNER=$* SPEF=$(call signoff_spef,$*) LIBERTY=$(abspath $<) \
+	    MODEL_SDC=$(abspath $(HANDOFF))/logs/model_func_$*.sdc $(HANDOFF_RUN) scripts/check_timing_model.tcl \
+	    > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	mv $@.log $@
+
+$(HANDOFF)/checks/views.rpt: $(HANDOFF)/ovada_chip.lef $(HANDOFF)/ovada_chip_slow.spef $(HANDOFF)/ovada_chip_typ.spef \
+    $(HANDOFF)/ovada_chip_fast.spef scripts/check_views.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) LEF=$(abspath $(HANDOFF))/ovada_chip.lef \
+	    SPEF_FILES="$(foreach corner,slow typ fast,$(abspath $(HANDOFF))/ovada_chip_$(corner).spef)" \
+	    $(HANDOFF_RUN) scripts/check_views.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	mv $@.log $@
 
 # Own checks on the final netlist and database
 CHECK_NETLIST ?= build/flow/6_final.v
 CHECK_ODB ?= build/flow/6_final.odb
 CHECK_DIR := build/checks
-SIGNOFF_OUT := build/signoff/ovada
 CHECK_SPEF = SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
     SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef
 CHECK_ENV = FLOW_DIR=$(abspath flow) ODB=$(abspath $(CHECK_ODB))

@@ -116,6 +116,286 @@ against its 35% floor, the thinnest margin, which rests on filler cells in every
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the netlist, an abstract LEF, Liberty timing models and SPEF at
-the slow and the fast corner, and the functional SDC into ``build/handoff``, from the final
-routed database. Each corner is written in a session of its own.
+``make handoff`` writes the views below into ``build/handoff`` from the routed database that
+sign-off judges (``build/flow/6_final.odb``) and from sign-off's output for it
+(``build/signoff/ovada``). It first compares the database's checksum with the one in sign-off's
+``report.json`` and stops when they differ, so ``make signoff`` must have run on the same
+database. Every OpenROAD session loads a single corner, because with two corners loaded the fast
+timing model takes the slow corner's clock-to-output and hides hold at the board. On run G3's
+database the whole target took about a minute with ``make -j3``, one thread a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 27 25
+
+   * - View
+     - File in ``build/handoff``
+     - Made by
+     - Checked by
+   * - GDS
+     - ``ovada_chip.gds``
+     - copy of the final GDS with seal ring and fill (see Final GDS)
+     - sign-off's DRC and LVS of that file
+   * - Netlist
+     - ``ovada_chip.v``, ``ovada_chip.pg.v``
+     - ``write_verilog`` of the routed database (see Netlist below)
+     - the scan flush and four-state checks (``ovada_chip.v``), see Netlist below
+   * - LEF abstract
+     - ``ovada_chip.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - ``scripts/check_views.tcl``
+   * - Liberty
+     - ``ovada_chip_slow.lib``, ``ovada_chip_fast.lib``
+     - ``write_timing_model`` in functional mode, one session a corner
+     - ``scripts/check_timing_model.tcl``
+   * - SPEF
+     - ``ovada_chip_slow.spef``, ``_typ``, ``_fast``
+     - copies of sign-off's extraction, ``parasitics/CORNER.spef``
+     - ``scripts/check_views.tcl``
+   * - SDC
+     - ``ovada_chip_func.sdc``, ``_mbist``, ``_shift``, ``_capture``
+     - ``write_sdc`` of each mode's constraints with clocks propagated
+     - read back once (see below)
+
+The SPEF files are exactly the parasitics that sign-off timed, so a timing run at integration
+sees what sign-off saw. They come from one extraction with the kit's rules and sign-off's via
+resistances, and the corner is carried in the header as ``*C_UNIT 1.12 PF`` at slow (maximum
+RC), ``1 PF`` at typical and ``0.88 PF`` at fast (minimum RC). A reader that ignores the
+multiplier gets nominal capacitance. The 69 port nets, from each pad cell to its bond pad, are
+special wiring and have no parasitics. The check compares the net names of each SPEF with the
+database. On G3 each of the three files held all 31,624 routed nets and no other.
+
+The LEF abstract gives the die outline (2,807.04 um square), a pin on TopMetal2 over each bond
+pad (69 signal ports, and VDD, VSS, IOVDD and IOVSS with one shape for each of their pads) and
+an obstruction over the whole pad ring and core on every layer. The obstruction also covers the
+pad openings, so the abstract is a footprint for package and board work and no routing view.
+The check reads the LEF and stops unless it holds one macro, a pin for every port of the database
+and no other, and the die's size.
+
+The SDC files are written by ``write_sdc`` in the hold sessions below, so they hold the
+constraints exactly as the timer read them in each mode, including the board's driving cell and
+10 pF load. Times are in ns and loads in pF, as in the kit's Liberty. Read back on G3's database
+at the fast corner with sign-off's SPEF, the func, shift and capture files gave sign-off's setup
+and hold WNS to the ps. That reading is no part of ``make handoff``.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from the functional constraints with sign-off's SPEF of its corner. The
+session changes three things at run time, each for a reason of the model writer:
+
+- ``set_driving_cell`` is taken out of a copy of the SDC, because ``write_timing_model`` counts
+  the driving cell into every arc and the board adds its own driver again. On G3 a fast model
+  written with it was 19 to 77 ps off at the data inputs and 116 ps at every output, which is
+  the driver of the clock pin.
+- The paths that the SDC only bounds with ``set_max_delay`` are left out, which are ``rtn_data``
+  into the chain heads' unused scan inputs and the reset pins into their synchronizers. The
+  model writer takes such a path as an ordinary setup time, and with them ``rtn_data[0]`` came
+  out with 9.29 ns of setup against ``clk_rx`` at slow instead of 2.33 ns. The reset pins
+  therefore have no arcs, like the clocks and the mode pins that func holds by case analysis.
+- ``pat_clk`` is not a clock in that session. As a generated clock on its own port it would get
+  an arc from itself, and without it the port gets its arc from ``clk_core`` like the pattern
+  outputs that the board strobes with it.
+
+The models carry no on-chip variation, because ``write_timing_model`` sets the SDC's derates
+aside while it times. Integration applies its own 5%. The clock-to-output tables are indexed by
+the load at the pin and give the latest arrival. The supply ports are listed as pins without
+arcs.
+
+The check times the flat routed database at the same corner with the same SPEF and SDC, without
+the derates, and compares setup and hold of four inputs and clock-to-output of seven outputs at
+the board's 10 pF, each for a rising and a falling pin. It also asks for setup and hold arcs on
+every timed input and a clock arc on every output. The tolerance is 2 ps. On G3 all 30 figures
+of each corner agreed within 0.01 ps. A few of them, with the flat figure under the
+specification's 5% derates beside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (rising pin)
+     - Slow model (ns)
+     - Slow, derated (ns)
+     - Fast model (ns)
+     - Fast, derated (ns)
+   * - ``rtn_data[0]`` setup to ``clk_rx``
+     - 2.328
+     - 2.532
+     - 0.966
+     - 1.051
+   * - ``rtn_data[0]`` hold to ``clk_rx``
+     - -2.248
+     - -2.044
+     - -0.935
+     - -0.850
+   * - ``ring_sdi`` setup to ``ring_clk``
+     - 2.930
+     - 3.206
+     - 1.053
+     - 1.164
+   * - ``clk_core`` to ``pat_addr[0]``
+     - 7.882
+     - 8.276
+     - 3.476
+     - 3.650
+   * - ``clk_core`` to ``pat_clk``
+     - 5.182
+     - 5.441
+     - 2.226
+     - 2.337
+
+The check failed as it should on three wrong models: the slow model read at the fast corner
+(every figure off by 1.3 to 4.5 ns), a model written without the last two changes (setup at
+``rtn_data[0]`` 7 ns off, no ``clk_core`` arc at ``pat_clk``) and a model written with the
+driving cell.
+
+Hold reports
+~~~~~~~~~~~~
+
+``make handoff`` also writes ``reports/hold_MODE_CORNER.rpt`` for func, mbist, shift and
+capture at the slow and fast corners. Each session reads one corner's Liberty, the database,
+sign-off's SPEF of that corner and the SDC of the mode, with clocks propagated and recovery,
+removal and clock-gating checks on, as sign-off does. A report gives WNS, TNS and the number of
+violating endpoints, the ten worst endpoints and their full paths, and ends with a summary line
+that ``reports/hold_summary.rpt`` collects. Each session compares its WNS with sign-off's
+figure for the same mode and corner in ``report.json`` and stops on a difference over 0.5 ps.
+Given the typical SPEF in place of the fast one, it stopped at 35.3 ps against sign-off's
+47.5 ps. For G3 we also compared the slack of every endpoint with sign-off's own list and found
+no difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - WNS (ns)
+     - TNS (ns)
+     - Violating endpoints
+   * - func
+     - slow
+     - 0.1510
+     - 0
+     - 0 of 12,242
+   * - func
+     - fast
+     - 0.0475
+     - 0
+     - 0 of 12,242
+   * - mbist
+     - slow
+     - 0.1510
+     - 0
+     - 0 of 12,238
+   * - mbist
+     - fast
+     - 0.0475
+     - 0
+     - 0 of 12,238
+   * - shift
+     - slow
+     - 0.1671
+     - 0
+     - 0 of 10,428
+   * - shift
+     - fast
+     - 0.0504
+     - 0
+     - 0 of 10,428
+   * - capture
+     - slow
+     - 0.1671
+     - 0
+     - 0 of 10,322
+   * - capture
+     - fast
+     - 0.0504
+     - 0
+     - 0 of 10,322
+
+Hold buffers are counted by ``scripts/hold_buffers.tcl`` into ``reports/hold_buffers.rpt``, by
+the repair that inserted them. All four modes are timed on one netlist, so every hold buffer is
+present in every mode, and the share of a mode is the area of all hold buffers over the
+standard-cell area (fillers, pads and SRAMs left out). The table splits that share by the mode
+whose repair inserted the buffers, and the ECO's buffers by none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inserted by
+     - Buffers
+     - Area (um²)
+     - Share of cell area
+   * - func repair
+     - 324
+     - 5,261.8
+     - 0.86%
+   * - mbist repair
+     - 4
+     - 65.3
+     - 0.01%
+   * - shift repair
+     - 0
+     - 0
+     - 0%
+   * - capture repair
+     - 51
+     - 814.7
+     - 0.13%
+   * - routed ECO
+     - 80
+     - 1,306.4
+     - 0.21%
+   * - all, so each mode
+     - 459
+     - 7,448.1
+     - 1.22% (limit 8%)
+
+Netlist
+~~~~~~~
+
+``ovada_chip.v`` is the routed database's own netlist, ``build/flow/6_final.v``, written without
+the core filler cells, which hold no devices. It has no supply pins, so the supply pads appear
+without connections and the supply bond pads join nets that the file does not declare. It is
+the netlist for simulation and timing, and the one that the scan flush and four-state checks
+simulate. The kit has no Verilog model of the bond pad, so a simulation also reads the empty
+module ``tb/scan/bondpad_70x70.v``, as those checks do. ``ovada_chip.pg.v`` holds the same cells
+with their supply pins connected to VDD, VSS, IOVDD and IOVSS, which are ports there. It is
+meant for LVS. Sign-off's equivalence, gate-level simulation and LVS judge the database that both
+files are written from, and ``ovada_chip.pg.v`` has no check of its own. On G3 the database and
+the netlists hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Database
+     - ``ovada_chip.v`` and ``.pg.v``
+   * - Logic, flip-flops, clock and repair buffers
+     - 30,128
+     - 30,128
+   * - Tie cells (``sg13g2_tiehi``, ``sg13g2_tielo``)
+     - 891, 82
+     - 891, 82
+   * - Antenna diodes (``sg13g2_antennanp``)
+     - 163
+     - 163
+   * - SRAMs
+     - 10
+     - 10
+   * - Signal pads (27 input, 42 output, 2 analog)
+     - 71
+     - 71
+   * - Supply pads
+     - 18
+     - 18
+   * - Bond pads
+     - 87
+     - 87
+   * - I/O fillers and corners
+     - 257, 4
+     - 257, 4
+   * - Core fillers (``sg13g2_fill_1`` to ``_8``)
+     - 123,539
+     - none
+   * - Tap and decap cells
+     - none
+     - none
