@@ -71,6 +71,7 @@ HANDOFF_CHECKS := $(HANDOFF)/checks/timing_model_slow.rpt $(HANDOFF)/checks/timi
 handoff: $(HANDOFF_VIEWS) $(HOLD_REPORTS) $(HANDOFF)/reports/hold_buffers.rpt $(HANDOFF_CHECKS)
 	tail -qn1 $(HOLD_REPORTS) $(HANDOFF)/reports/hold_buffers.rpt | tee $(HANDOFF)/reports/hold_summary.rpt
 	tail -qn1 $(HANDOFF_CHECKS)
+	$(MAKE) --no-print-directory ir-reports
 
 $(HANDOFF)/signoff_database.sha256: $(HANDOFF_ODB) $(SIGNOFF_OUT)/report.json
 	@mkdir -p $(@D)

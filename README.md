@@ -96,7 +96,7 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3, and the IHP S
 | `make gds` | the final GDS with seal ring and fill |
 | `make signoff` | everything from a clean checkout to GDS, the full sign-off run, a second run for power and IR with the shift workload, and the own checks; it exits non-zero while any of them fails (run F2: SIGNOFF FAIL, the clock-tree report FAIL, the other own checks PASS) |
 | `make own-checks` | the project's own checks on the final netlist and database |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at both corners, and the SDC |
+| `make handoff` | after `make signoff`: GDS, netlists, LEF, Liberty at the slow and fast corners, SPEF at the slow, typical and fast corners, the SDC of each mode, per-mode hold reports and per-mode IR reports with drop maps |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Each flow stage is redone when the content of its inputs changes, not their dates. The thread
