@@ -771,7 +771,128 @@ in a bitmap and in the topology table and finds exactly those two).
 Power and IR drop
 -----------------
 
-This section gives the power of each mode and its static IR drop.
+Sign-off computes power on the final netlist with its extracted parasitics at the typical corner
+(1.2 V, 25 C), with the toggle activity of a simulated workload at the signed-off clock periods.
+The static IR drop is then solved on the core grid for each rail, fed from the six core supply
+pads of that rail, with the power of every cell and SRAM as its load. The pads' own current is
+left out, since it flows from the I/O supplies. The specification limits the drop to 2% of the
+supply per rail at 1.25 times each mode's workload power. The sign-off limit is 1.6% at the
+workload's own power, which is the same bound.
+
+Power
+~~~~~
+
+``make signoff`` runs the power and IR checks twice, once in functional mode and once in shift
+mode with the shift workload. Sign-off gives no figures for memory self-test or capture, because
+each of its runs takes the power of one workload, and no run is made for those two modes. The
+figures below are from run G3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Workload
+     - Simulated (us)
+     - Total (mW)
+     - Pads (mW)
+     - Core (mW)
+   * - func
+     - ``test=workload``
+     - 1,890
+     - 58.60
+     - 30.24
+     - 28.36
+   * - shift
+     - ``test=shift``
+     - 6.4
+     - 42.74
+     - 25.99
+     - 16.75
+
+The functional workload runs a march of two elements (``w0`` then ``r0`` over 32 x 32
+addresses, 2,048 vectors) against a DUT model that inverts every bit it returns, so every one of
+the 1,024 reads fails on all 16 bits and updates the fail map. In run G3 sign-off averaged the
+activity over the whole run, in which the march fills 20.5 us of 1,890 us, so the G3 figure above
+is the mean of a mostly idle chip. The workload now prints the span of its march, from its first
+vector to its last fail-map update (``power_start_ns`` and ``power_end_ns``), and sign-off counts
+activity over that span only. Counted so on the G3 database, sign-off gives 128.73 mW in all and
+43.39 mW in the core, with 85.34 mW in the pads.
+
+The shift workload shifts with random data on the scan inputs at every ``clk_core`` edge, and
+activity is counted as transitions per second, so each 10 ns period carries the edges of the one
+group that shifts in it. In G3 it shifted 600 edges, 150 shifts per chain against chains of up
+to 349 flip-flops, so the far half of every chain never saw the random fill and the figure above
+is below the power of a steady shift. The test now shifts one full load of 1,600 edges (400
+shifts per group) and then a second one, and sign-off counts activity over the second load
+only.
+
+IR drop
+~~~~~~~
+
+The drop at 1.25 times the workload power is sign-off's drop multiplied by 1.25. For a fixed
+resistive grid with ideal sources every node voltage is linear in the load currents, so no
+second analysis is needed. We checked this once on the G3 database. The grid was solved with
+OpenROAD's ``analyze_power_grid`` at 1 and at 1.25 times the functional workload's power of every
+instance, with sign-off's layer resistances and pad sources. At 1x it reproduced sign-off's
+voltage at every node, and at 1.25x it differed from 1.25 times sign-off's drop by at most 1 uV,
+the resolution of the voltage file, over 155,179 VDD and 155,169 VSS nodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Rail
+     - Drop at 1x (mV)
+     - At 1x (%)
+     - Drop at 1.25x (mV)
+     - At 1.25x (%)
+   * - func
+     - VDD
+     - 2.57
+     - 0.214
+     - 3.21
+     - 0.267
+   * - func
+     - VSS
+     - 2.42
+     - 0.202
+     - 3.03
+     - 0.252
+   * - shift
+     - VDD
+     - 2.21
+     - 0.184
+     - 2.76
+     - 0.230
+   * - shift
+     - VSS
+     - 1.75
+     - 0.146
+     - 2.19
+     - 0.183
+
+Percentages are of 1.2 V, and the limit at 1.25x is 2%. Over the march alone (G3 database) the
+functional drops are 4.23 mV on VDD and 3.41 mV on VSS, which is 5.29 mV (0.441%) and 4.26 mV (0.355%) at
+1.25x. Because the drop is linear, the core power over the march could grow about fourfold
+before the drop reached the limit, if it were spread in the same way. Every figure rests on the
+workloads described above.
+
+The worst drops lie in the northern half of the core, among clock buffers and clock gates, and
+the reports list them with their locations.
+
+Reports and maps
+~~~~~~~~~~~~~~~~
+
+``make ir-reports`` reads sign-off's power and IR output of both runs (``build/signoff/ovada``
+and ``build/signoff/ovada_shift``) and the routed DEF, and writes into ``build/handoff/reports``:
+
+- ``ir_func.rpt`` and ``ir_shift.rpt``, with the workload, the power, the worst drop per rail at
+  1x and 1.25x, and the 20 worst instances per rail with their location, cell and power;
+- ``ir_<mode>_<rail>.png``, a 600 x 600 pixel map of the drop at 1.25x for each mode and rail,
+  with the die outline, the keep-out and a colour scale in millivolts.
+
+The step stops with an error when an input is missing or cannot be read, when a rail has no
+voltage file or no result in sign-off's report, or when a sign-off folder holds another mode.
 
 Keep-out and reserved pads
 --------------------------
