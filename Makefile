@@ -69,8 +69,9 @@ CHECK_SPEF = SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef
     SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef
 CHECK_ENV = FLOW_DIR=$(abspath flow) ODB=$(abspath $(CHECK_ODB))
 CHECK_RUN := openroad -exit -no_splash -threads 2
+MBIST_JOBS ?= 2
 
-.PHONY: gds handoff own-checks layer-check scan-flush four-state-reset fifo-latency clock-tree-check scanin-hold-check \
+.PHONY: gds handoff own-checks layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check scanin-hold-check \
     hold-buffer-check
 
 layer-check:
@@ -79,8 +80,15 @@ layer-check:
 
 scan-flush:
 	@mkdir -p $(CHECK_DIR)
-	NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=build/flow/scan_chains.tsv WORK_DIR=$(CHECK_DIR)/scan_flush \
+	NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=build/flow/scan_chains.tsv SCAN_NOTES=doc/integration.rst \
+	    WORK_DIR=$(CHECK_DIR)/scan_flush \
 	    tclsh scripts/scan_flush.tcl | tee $(CHECK_DIR)/scan_flush.rpt
+
+# Self-test on the final netlist with the kit's SRAM models in place of the bench models
+mbist-kit-sim:
+	@mkdir -p $(CHECK_DIR)
+	NETLIST=$(CHECK_NETLIST) WORK_DIR=$(CHECK_DIR)/mbist_kit_models JOBS=$(MBIST_JOBS) tclsh scripts/mbist_kit_sim.tcl \
+	    | tee $(CHECK_DIR)/mbist_kit_models.rpt
 
 four-state-reset:
 	@mkdir -p $(CHECK_DIR)
@@ -111,7 +119,7 @@ hold-buffer-check:
 	$(CHECK_ENV) $(CHECK_RUN) scripts/hold_buffers.tcl | tee $(CHECK_DIR)/hold_buffers.rpt
 
 own-checks:
-	status=0; for check in floorplan-check layer-check scan-flush four-state-reset fifo-latency clock-tree-check \
+	status=0; for check in floorplan-check layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check \
 	    scanin-hold-check hold-buffer-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; exit $$status

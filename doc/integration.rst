@@ -21,32 +21,104 @@ Board
 Test
 ----
 
-Scan uses the data pins: chain ``c`` shifts in on ``rtn_data[c]`` and out on ``pat_data[c]``,
-and group ``g`` holds chains ``4g`` to ``4g+3``. The chains hold 5,200 scan flip-flops, and the
-26 plain flip-flops are the reset synchronizers and the phase counter. Loading every chain takes
-as many shifts as the longest chain has flip-flops, 330 per group, or 1,320 ``clk_core`` edges
-(13.2 us at 100 MHz). The lengths below are those that the flow's stitch stage wrote
-(``build/flow/scan_chains.tsv``) for the placement of this release; the scan flush simulation
-checks them on the final netlist.
+Scan uses the data pins, and group ``g`` holds chains ``4g`` to ``4g+3``. The chains hold 5,363
+scan flip-flops. The 27 plain flip-flops are the synchronizers, the phase counter and the
+``fail_flag`` pad register. Loading every chain takes as many shifts as the longest chain has
+flip-flops, 349 per group, or 1,396 ``clk_core`` edges (13.96 us at 100 MHz).
+
+The table gives each chain as the flow's stitch stage built it for the placement of this release.
+The scan flush simulation reads it from this section and fails when the final netlist differs from
+it in a length, a pin or a group, so the table must be updated whenever the chains are stitched
+again.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Group
-     - Flip-flops per chain
-   * - 0 to 2, 3
+     - Scan in
+     - Scan out
+     - Flip-flops
+   * - 0
      - 0
-     - 327, 328
-   * - 4 to 7
+     - ``rtn_data[0]``
+     - ``pat_data[0]``
+     - 340
+   * - 1
+     - 0
+     - ``rtn_data[1]``
+     - ``pat_data[1]``
+     - 341
+   * - 2
+     - 0
+     - ``rtn_data[2]``
+     - ``pat_data[2]``
+     - 341
+   * - 3
+     - 0
+     - ``rtn_data[3]``
+     - ``pat_data[3]``
+     - 341
+   * - 4
      - 1
-     - 321
-   * - 8, 9 to 11
-     - 2
-     - 329, 330
-   * - 12 to 15
-     - 3
+     - ``rtn_data[4]``
+     - ``pat_data[4]``
      - 322
+   * - 5
+     - 1
+     - ``rtn_data[5]``
+     - ``pat_data[5]``
+     - 322
+   * - 6
+     - 1
+     - ``rtn_data[6]``
+     - ``pat_data[6]``
+     - 322
+   * - 7
+     - 1
+     - ``rtn_data[7]``
+     - ``pat_data[7]``
+     - 322
+   * - 8
+     - 2
+     - ``rtn_data[8]``
+     - ``pat_data[8]``
+     - 349
+   * - 9
+     - 2
+     - ``rtn_data[9]``
+     - ``pat_data[9]``
+     - 349
+   * - 10
+     - 2
+     - ``rtn_data[10]``
+     - ``pat_data[10]``
+     - 349
+   * - 11
+     - 2
+     - ``rtn_data[11]``
+     - ``pat_data[11]``
+     - 349
+   * - 12
+     - 3
+     - ``rtn_data[12]``
+     - ``pat_data[12]``
+     - 329
+   * - 13
+     - 3
+     - ``rtn_data[13]``
+     - ``pat_data[13]``
+     - 329
+   * - 14
+     - 3
+     - ``rtn_data[14]``
+     - ``pat_data[14]``
+     - 329
+   * - 15
+     - 3
+     - ``rtn_data[15]``
+     - ``pat_data[15]``
+     - 329
 
 During shift the tester must watch ``fail_flag``: it is high while the phase counter reads 0 or 1
 and is strobed 4.5 ns before the second ``clk_core`` edge after each change. Every reset pin is

@@ -583,11 +583,101 @@ bitmap 0 to 3, 8 row counters, 9 column counters. ``STATUS.self-test done`` is s
 mode. The self-test takes 2 x 10 x 1024 core cycles and a few more. It leaves the memories'
 contents undefined. Ring accesses to memories are refused in self-test mode.
 
+SRAM models
+~~~~~~~~~~~
+
+The self-test is simulated on the final netlist with two sets of SRAM models. The testbench's
+own models can hold a stuck-at bit in any memory and are the ones that sign-off's gate-level
+runs use. The kit's functional models come from the PDK. Both follow the operation table of the
+kit's macro description (no operation, read, write, write-through), and with ``A_BIST_EN`` or
+``B_BIST_EN`` high the BIST pins of that port, its clock included, take the place of the
+functional pins. The self-test must give the same result with either set, so it relies on none
+of the differences below. Each row gives the rule that settles one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Behaviour
+     - Testbench model
+     - Kit model
+     - Rule
+   * - Contents and ``DOUT`` at power-up
+     - Random words
+     - Unknown (X)
+     - The contents are undefined. The march writes every word before it reads it, and a word
+       on ``DOUT`` is compared only in the cycle after its read.
+   * - ``DOUT`` after the clock
+     - Changes at the clock edge
+     - Changes at the clock edge, or 1.0 ns after it when the model is built with its timing
+       paths
+     - The word read at edge ``n`` is registered at edge ``n + 1`` and never at edge ``n``. The
+       real delay (5.2 to 7.5 ns at the slow corner) is checked by static timing with the kit's
+       Liberty views, not in simulation.
+   * - ``DOUT`` with no read
+     - Keeps the last word read
+     - Keeps the last word read
+     - Free. The self-test compares no word that it did not read in the cycle before.
+   * - Write masks
+     - Bits with a 0 in the mask keep their value
+     - The same
+     - The self-test writes with every mask bit set. Partial masks are used only in functional
+       mode, for one half of a descriptor and for the bits of a fail-map word.
+   * - Write-through (``WEN`` and ``REN`` together)
+     - The written word appears on ``DOUT``
+     - The same
+     - The self-test never sets both.
+   * - Read and write of one word on the two ports at one edge
+     - The read returns the old word, and in functional mode the model reports an error
+     - The read returns the old word, with no report
+     - Undefined, since the macro has no conflict handling. The self-test enables one port of a
+       memory per cycle, and the fail map's forwarding keeps port A off such a word (plan,
+       Fail-map read-modify-write).
+   * - Two writes of one word at one edge
+     - The port evaluated last wins
+     - The same
+     - Undefined. It never happens, because the self-test enables one port per cycle and the
+       fail map writes on port B only.
+   * - ``A_DLY``, ``B_DLY``
+     - Ignored
+     - Ignored
+     - Tied high, as the macro description demands. Simulation cannot see a wrong tie, so it is
+       read from the netlist.
+   * - A change of ``BIST_EN``
+     - The pins switch over at once
+     - The same
+     - Neither model checks the macro's rule of no access in the cycle before and after a change.
+       ``BIST_EN`` follows ``test_mode``, which changes only while ``rst_core_n`` is low, when every
+       enable is 0.
+   * - Unknown ``MEN``, ``WEN`` or ``REN``
+     - No access, contents kept
+     - No access, contents kept
+     - A real macro may change any word. Every enable is reset, so it is known from the first
+       core edge of a reset. Address and data have no reset and matter only while an enable is 1.
+   * - Unknown address or data
+     - A write with an unknown address is dropped and a read returns X; unknown data bits are
+       stored as X
+     - The same
+     - As for the enables. The self-test's address and data come from its own registers, which
+       are loaded before the first access.
+   * - Stuck-at fault
+     - One bit of the named memories, chosen by plusargs
+     - None
+     - Fault runs use the testbench models. The kit's models run the fault-free self-test only.
+   * - Timing checks
+     - None
+     - Setup, hold and pulse width of 1.0 ns on every pin, only when built with its timing paths
+     - Placeholders, not the macro's figures. Setup, hold and pulse width are signed off by
+       static timing.
+
+With Verilator, a two-state simulator, every X above becomes a random 0 or 1 that is fixed per
+seed, so both sets of models start from random contents there.
+
 Scan
 ----
 
 In scan mode (``test_mode`` = 10) every flip-flop of the design is on one of sixteen scan chains,
-except the shift-phase counter, the reset synchronizers and the ``fail_flag`` pad register. Chain
+except the shift-phase counter, the synchronizers and the ``fail_flag`` pad register. Chain
 ``c`` shifts in from ``rtn_data[c]`` and out on ``pat_data[c]``, and its last register is the
 pad register of ``pat_data[c]``. The chains form four groups: group ``g`` holds chains
 ``4g`` to ``4g+3``.

@@ -18,11 +18,12 @@ proc main {} {
     cd [file dirname [file dirname [file normalize [info script]]]]
     set netlist [setting NETLIST build/flow/6_final.v]
     set chain_table [setting SCAN_CHAINS build/flow/scan_chains.tsv]
+    set notes [setting SCAN_NOTES doc/integration.rst]
     set work [setting WORK_DIR build/scan_flush]
     set capture [setting SCAN_CAPTURE 1]
     set time_limit [setting TIME_LIMIT 3600]
 
-    foreach path [list $netlist $chain_table] {
+    foreach path [list $netlist $chain_table $notes] {
         if {![file readable $path]} {
             fail "cannot read $path"
         }
@@ -34,7 +35,69 @@ proc main {} {
     }
     file mkdir $work
 
-    # Chain table
+    # Chain table of the integration notes
+    # The list table in the Test section gives chain, group, scan-in pin, scan-out pin and length.
+    set file [open $notes]
+    set lines [split [read $file] \n]
+    close $file
+    set section ""
+    set in_table 0
+    set table_rows {}
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {[regexp {^[-=~]{3,}\s*$} [lindex $lines [expr {$index + 1}]]] && [string trim $line] ne ""} {
+            set section [string trim $line]
+            set in_table 0
+            continue
+        }
+        if {$section ne "Test"} continue
+        if {[string match ".. list-table::*" [string trim $line]] && [llength $table_rows] == 0} {
+            set in_table 1
+            continue
+        }
+        if {!$in_table} continue
+        if {[regexp {^\s+\* - (.*)$} $line -> cell]} {
+            lappend table_rows [list [string trim $cell]]
+        } elseif {[regexp {^\s+- (.*)$} $line -> cell] && [llength $table_rows] > 0} {
+            lset table_rows end [concat [lindex $table_rows end] [list [string trim $cell]]]
+        } elseif {[string trim $line] ne "" && ![regexp {^\s+:} $line]} {
+            set in_table 0
+        }
+    }
+    if {[lindex $table_rows 0] ne {Chain Group {Scan in} {Scan out} Flip-flops}} {
+        fail "$notes: no chain table with columns Chain, Group, Scan in, Scan out, Flip-flops in the Test section"
+    }
+    foreach row [lrange $table_rows 1 end] {
+        if {[llength $row] != 5} {
+            fail "$notes: chain table row '$row' has [llength $row] cells"
+        }
+        lassign $row chain group scan_in scan_out length
+        if {![string is integer -strict $chain] || $chain < 0 || $chain > 15 || [info exists notes_length($chain)]} {
+            fail "$notes: chain table row '$row' has a wrong or repeated chain number"
+        }
+        if {![string is integer -strict $group] || ![string is integer -strict $length] || $length < 1} {
+            fail "$notes: chain table row '$row' has a wrong group or length"
+        }
+        if {![regexp {^``rtn_data\[(\d+)\]``$} $scan_in -> in_pin] || ![regexp {^``pat_data\[(\d+)\]``$} $scan_out -> out_pin]
+                || $in_pin > 15 || $out_pin > 15} {
+            fail "$notes: chain $chain scans in on $scan_in and out on $scan_out, not on rtn_data and pat_data bits"
+        }
+        foreach {kind pin} [list in $in_pin out $out_pin] {
+            if {[info exists pin_chain($kind,$pin)]} {
+                fail "$notes: chains $pin_chain($kind,$pin) and $chain share scan-$kind pin $pin"
+            }
+            set pin_chain($kind,$pin) $chain
+        }
+        set notes_length($chain) $length
+        set notes_group($chain) $group
+        set notes_in($chain) $in_pin
+        set notes_out($chain) $out_pin
+    }
+    if {[array size notes_length] != 16} {
+        fail "$notes: the chain table gives [array size notes_length] chains, not 16"
+    }
+
+    # Chain table of the stitch stage
     # Chains 4g to 4g+3 form group g, and positions run from 0 at the scan input without a gap.
     set file [open $chain_table]
     set header [regexp -all -inline {\S+} [gets $file]]
@@ -72,6 +135,7 @@ proc main {} {
     close $file
 
     set lengths {}
+    set faults {}
     for {set chain 0} {$chain < 16} {incr chain} {
         if {![info exists positions($chain)]} {
             fail "$chain_table: chain $chain has no flip-flops"
@@ -84,7 +148,13 @@ proc main {} {
         if {[lsort -integer $positions($chain)] ne $expected} {
             fail "$chain_table: positions of chain $chain are not 0 to [expr {$length - 1}]"
         }
-        lappend lengths $length
+        if {$length != $notes_length($chain)} {
+            lappend faults "chain $chain has $length flip-flops in $chain_table and $notes_length($chain) in $notes"
+        }
+        if {$notes_group($chain) != $chain / 4} {
+            lappend faults "chain $chain is in group $notes_group($chain) in $notes and [expr {$chain / 4}] in $chain_table"
+        }
+        lappend lengths $notes_length($chain)
     }
 
     # Every scan flip-flop of the netlist on one chain
@@ -141,7 +211,8 @@ proc main {} {
 
     set plusargs {}
     for {set chain 0} {$chain < 16} {incr chain} {
-        lappend plusargs +length$chain=[lindex $lengths $chain]
+        lappend plusargs +length$chain=[lindex $lengths $chain] +in$chain=$notes_in($chain) +out$chain=$notes_out($chain) \
+            +group$chain=$notes_group($chain)
     }
     if {$capture} {
         lappend plusargs +capture
@@ -171,11 +242,10 @@ proc main {} {
         fail "the bench ran with capture $capture_seen"
     }
 
-    set faults {}
     set changed_in_group {0 0 0 0}
     set captured_bits 0
-    puts [format "%-6s %-6s %-7s %-9s %-9s %-11s %-9s %-14s %-8s" chain group length measured compared mismatches \
-        off_edge after_capture changed]
+    puts [format "%-6s %-6s %-13s %-13s %-7s %-9s %-9s %-11s %-9s %-14s %-8s" chain group scan_in scan_out length \
+        measured compared mismatches off_edge after_capture changed]
     for {set chain 0} {$chain < 16} {incr chain} {
         set length [lindex $lengths $chain]
         if {![regexp -line "^CHAIN $chain group (\\d+) length (\\d+) measured (-?\\d+) compared (\\d+) mismatches (\\d+)\
@@ -187,7 +257,7 @@ proc main {} {
             lappend faults "chain $chain ran with length $length_seen"
         }
         if {$measured != $length} {
-            lappend faults "chain $chain returned the single one after $measured shifts, its length is $length"
+            lappend faults "chain $chain returned the single one after $measured shifts, the integration notes give $length"
         }
         if {$mismatches > 0} {
             lappend faults "chain $chain has $mismatches wrong bits"
@@ -204,7 +274,8 @@ proc main {} {
                 fail "no CAPTURE line for chain $chain"
             }
             if {$measured_after != $length} {
-                lappend faults "chain $chain returned the single one after $measured_after shifts after capture"
+                lappend faults "chain $chain returned the single one after $measured_after shifts after capture,\
+                    the integration notes give $length"
             }
             if {$unloaded != $length} {
                 lappend faults "chain $chain unloaded $unloaded captured bits, its length is $length"
@@ -218,7 +289,8 @@ proc main {} {
             set measured_after -
             set changed -
         }
-        puts [format "%-6d %-6d %-7d %-9d %-9d %-11d %-9d %-14s %-8s" $chain $group $length $measured $compared \
+        puts [format "%-6d %-6d %-13s %-13s %-7d %-9d %-9d %-11d %-9d %-14s %-8s" $chain $group \
+            rtn_data\[$notes_in($chain)\] pat_data\[$notes_out($chain)\] $length $measured $compared \
             $mismatches $off_edge $measured_after $changed]
     }
 

@@ -60,8 +60,12 @@ module scan_flush_tb;
         forever #25 ring_clk = ~ring_clk;
     end
 
-    // Chain lengths
+    // Chains
+    // Length, scan pins and group of every chain come from the chain table as plusargs.
     integer length [0:CHAINS-1];
+    integer scan_in [0:CHAINS-1];
+    integer scan_out [0:CHAINS-1];
+    integer chain_group [0:CHAINS-1];
     integer max_length;
     integer given;
     integer chain;
@@ -77,6 +81,27 @@ module scan_flush_tb;
             length[chain] = given;
             if (length[chain] < 1 || length[chain] > MAX_LENGTH) begin
                 $display("ERROR: chain %0d length %0d outside 1 to %0d", chain, length[chain], MAX_LENGTH);
+                $finish;
+            end
+            if (!$value$plusargs($sformatf("in%0d=%%d", chain), given)) begin
+                $display("ERROR: no +in%0d given", chain);
+                $finish;
+            end
+            scan_in[chain] = given;
+            if (!$value$plusargs($sformatf("out%0d=%%d", chain), given)) begin
+                $display("ERROR: no +out%0d given", chain);
+                $finish;
+            end
+            scan_out[chain] = given;
+            if (!$value$plusargs($sformatf("group%0d=%%d", chain), given)) begin
+                $display("ERROR: no +group%0d given", chain);
+                $finish;
+            end
+            chain_group[chain] = given;
+            if (scan_in[chain] < 0 || scan_in[chain] > 15 || scan_out[chain] < 0 || scan_out[chain] > 15
+                    || chain_group[chain] < 0 || chain_group[chain] > 3) begin
+                $display("ERROR: chain %0d pins %0d and %0d or group %0d out of range", chain, scan_in[chain],
+                         scan_out[chain], chain_group[chain]);
                 $finish;
             end
             if (length[chain] > max_length)
@@ -195,7 +220,7 @@ module scan_flush_tb;
     integer tail;
     integer pass;
     integer in_index;
-    reg [15:0] last_data;
+    reg        last_output [0:CHAINS-1];
     reg        expected_bit;
 
     // pat_clk is low in shift and runs in capture
@@ -216,11 +241,11 @@ module scan_flush_tb;
             for (c = 0; c < CHAINS; c = c + 1) begin
                 if (edge_kind == 4) begin
                     h = mix(c * 32'd101 + shift_edges);
-                    rtn_data[c] = h[3];
-                end else if (c / 4 == edge_kind)
-                    rtn_data[c] = stream_bit(c, shift_count[c / 4]);
+                    rtn_data[scan_in[c]] = h[3];
+                end else if (chain_group[c] == edge_kind)
+                    rtn_data[scan_in[c]] = stream_bit(c, shift_count[chain_group[c]]);
                 else
-                    rtn_data[c] = ~stream_bit(c, shift_count[c / 4]);
+                    rtn_data[scan_in[c]] = ~stream_bit(c, shift_count[chain_group[c]]);
             end
         end
     endtask
@@ -231,18 +256,18 @@ module scan_flush_tb;
         integer g;
         begin
             for (c = 0; c < CHAINS; c = c + 1) begin
-                g = c / 4;
+                g = chain_group[c];
                 tail = length[c] - 1;
                 if (edge_kind == 4) begin
                     model_before[c] = model_value[c];
                     model_known[c] = {MAX_LENGTH{1'b0}};
                     model_captured[c] = {MAX_LENGTH{1'b1}};
                 end else if (edge_kind == g) begin
-                    model_value[c] = {model_value[c][MAX_LENGTH-2:0], rtn_data[c]};
+                    model_value[c] = {model_value[c][MAX_LENGTH-2:0], rtn_data[scan_in[c]]};
                     model_known[c] = {model_known[c][MAX_LENGTH-2:0], 1'b1};
                     model_captured[c] = {model_captured[c][MAX_LENGTH-2:0], 1'b0};
                     model_before[c] = {model_before[c][MAX_LENGTH-2:0], 1'b0};
-                end else if (pat_data[c] !== last_data[c]) begin
+                end else if (pat_data[scan_out[c]] !== last_output[c]) begin
                     off_edge[c] = off_edge[c] + 1;
                     if (off_edge[c] <= 4)
                         $display("chain %0d output changed at an edge of group %0d, time %0t", c, edge_kind, $time);
@@ -252,17 +277,18 @@ module scan_flush_tb;
                     if (model_known[c][tail]) begin
                         compared[c] = compared[c] + 1;
                         expected_bit = model_value[c][tail];
-                        if (pat_data[c] !== expected_bit) begin
+                        if (pat_data[scan_out[c]] !== expected_bit) begin
                             mismatches[c] = mismatches[c] + 1;
                             if (mismatches[c] <= 4)
-                                $display("chain %0d shift %0d: pat_data %b, expected %b, time %0t",
-                                         c, shift_count[g], pat_data[c], expected_bit, $time);
+                                $display("chain %0d shift %0d: pat_data[%0d] %b, expected %b, time %0t",
+                                         c, shift_count[g], scan_out[c], pat_data[scan_out[c]], expected_bit,
+                                         $time);
                         end
                     end else if (model_captured[c][tail]) begin
                         captured_seen[c] = captured_seen[c] + 1;
-                        if (pat_data[c] !== 1'b0 && pat_data[c] !== 1'b1)
+                        if (pat_data[scan_out[c]] !== 1'b0 && pat_data[scan_out[c]] !== 1'b1)
                             captured_unknown[c] = captured_unknown[c] + 1;
-                        else if (pat_data[c] !== model_before[c][tail])
+                        else if (pat_data[scan_out[c]] !== model_before[c][tail])
                             captured_changed[c] = captured_changed[c] + 1;
                     end
                 end
@@ -271,13 +297,14 @@ module scan_flush_tb;
                 if (edge_kind == g) begin
                     for (pass = 0; pass < 2; pass = pass + 1) begin
                         in_index = one_index(c) + (pass == 1 ? capture_round : 0);
-                        if (measured[pass][c] < 0 && shift_count[g] >= in_index && pat_data[c] === 1'b1
+                        if (measured[pass][c] < 0 && shift_count[g] >= in_index && pat_data[scan_out[c]] === 1'b1
                                 && (pass == 1 || shift_count[g] < pass_rounds))
                             measured[pass][c] = shift_count[g] - in_index + 1;
                     end
                 end
             end
-            last_data = pat_data;
+            for (c = 0; c < CHAINS; c = c + 1)
+                last_output[c] = pat_data[scan_out[c]];
             if (edge_kind == 4)
                 capture_edges = capture_edges + 1;
             else begin
@@ -320,7 +347,8 @@ module scan_flush_tb;
         #5;
         rst_core_n = 1'b1;
         #1;
-        last_data = pat_data;
+        for (chain = 0; chain < CHAINS; chain = chain + 1)
+            last_output[chain] = pat_data[scan_out[chain]];
 
         for (round = 0; round < total_rounds; round = round + 1) begin
             if (capture_pass && round == capture_round) begin
@@ -355,7 +383,7 @@ module scan_flush_tb;
                  capture_pass);
         for (chain = 0; chain < CHAINS; chain = chain + 1)
             $display("CHAIN %0d group %0d length %0d measured %0d compared %0d mismatches %0d off_edge %0d",
-                     chain, chain / 4, length[chain], measured[0][chain], compared[chain], mismatches[chain],
+                     chain, chain_group[chain], length[chain], measured[0][chain], compared[chain], mismatches[chain],
                      off_edge[chain]);
         if (capture_pass)
             for (chain = 0; chain < CHAINS; chain = chain + 1)

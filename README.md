@@ -55,9 +55,9 @@ run record for how its build was started), F2 (commit 84d91f7) the second full p
 | Static IR drop, shift (random fill) | as above | 0.18% (2.21 mV, worst rail) | G3 |
 | Power | | 58.6 mW (pads 30.2 mW) functional, 42.7 mW shift | G3 |
 | FIFO to fail status | 5 core cycles | 3 register stages | G3, own check |
-| Scan shift | every chain of every group | flush passes through 16 chains of 322 to 349, 15,716 shift edges and a capture | G3, own check |
+| Scan shift | every chain of every group | flush passes through 16 chains of 322 to 349, 15,716 shift edges and a capture, lengths, pins and groups as in the integration notes | G3 netlist, own check |
 | Four-state reset | no control output unknown | passes, 8 runs (netlist and RTL) | G3, own check |
-| Memory self-test on the final netlist | passes | the bench's self-test runs pass on the final netlist (gatesim) | G3 |
+| Memory self-test on the final netlist | passes | the bench's self-test runs pass on the final netlist (gatesim), and two seeds pass with the kit's SRAM models in 21,235 cycles (`make mbist-kit-sim`) | G3, own check |
 | Standard cells | about 30,000 | 23,776 synthesized, 31,264 placed and routed | G3 |
 | Core utilization | 53% at RTL freeze | 53.0% frozen netlist; 55.8% routed | G3 |
 | Coverage | 90% lines and branches | 100% and 100% | G3 |
@@ -75,7 +75,7 @@ run record for how its build was started), F2 (commit 84d91f7) the second full p
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated bench cases (ring programs, DUT faults, expected vectors and read-back) |
 | `flow/` | ORFS synthesis settings, the SDC for all four modes, our OpenROAD stages, the GDS scripts |
-| `scripts/` | the project's own checks (floorplan, resets, scan flush, four-state reset, FIFO latency, clock tree, scan-in hold, hold buffers) |
+| `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, hold buffers) |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs, run records, layout picture |
