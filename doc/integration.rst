@@ -629,17 +629,13 @@ Scan mode is ``test_mode`` = 10. The 5,363 scan flip-flops form sixteen chains i
 and 27 flip-flops stay off the chains: the stages of the twelve synchronizers, the two bits of
 the shift-phase counter and the ``fail_flag`` pad register. Chain ``c`` shifts in on
 ``rtn_data[c]`` and out on ``pat_data[c]``, and group ``g`` holds chains ``4g`` to ``4g+3``.
-The lengths are those of the G3 netlist, as its stitch stage wrote them, and the scan flush
-simulation checked them on the final netlist.
+The lengths are those of the G3 netlist, as its stitch stage wrote them. The scan flush
+simulation reads this table and fails when the final netlist differs from it in a length, a pin
+or a group, so the table is updated whenever the chains are stitched again.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain
-     - Group
-     - Scan in
-     - Scan out
-     - Length
    * - Chain
      - Group
      - Scan in

@@ -5,7 +5,7 @@ cycle of its 100 MHz core clock it sends one test vector (20-bit address, 16-bit
 strobes and a forwarded clock) to the device under test, compares the data that comes back
 against what it expected, and records fails in a bitmap and in row and column fail counters for
 redundancy analysis. A serial register ring configures it. The chip is built flat with its pad
-ring: 89 pads, ten SRAMs, about 28,700 standard cells after the clock trees and repair, and
+ring: 89 pads, ten SRAMs, 31,264 standard cells in the routed chip of run G3, and
 staggered-clock full scan in four groups of four chains.
 
 ![Routed chip](runs/layout.png)
@@ -27,7 +27,7 @@ pass. The open items stand in `signoff/pending` with their figures and causes, a
 
 The RTL was frozen at commit a28c08b. Since then it changed for reported reasons only: the ring's
 memory request is registered beside each memory (a 4.5 ns setup miss), every output comes straight
-from a register (output timing), and `pat_clk` runs through a core reset (a review finding). The outline is fixed from the frozen netlist after scan insertion: 471,604 um2 of
+from a register (output timing), and `pat_clk` runs through a core reset. The outline is fixed from the frozen netlist after scan insertion: 471,604 um2 of
 standard cells and 1,803,688 um2 of macros fill 53.0% of the core less the 200 x 200 um keep-out.
 
 | Outline | Value |
@@ -40,7 +40,7 @@ standard cells and 1,803,688 um2 of macros fill 53.0% of the core less the 200 x
 ## Targets and results
 
 Figures from the run named in each row: G3 is `make signoff JOBS=8` at commit fd8bb76 (see the
-run record for how its build was started), F2 (commit 84d91f7) the second full pass. Timing is sign-off's, with extracted parasitics and 5% derates.
+run record for how its build was started). Timing is sign-off's, with extracted parasitics and 5% derates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -55,10 +55,10 @@ run record for how its build was started), F2 (commit 84d91f7) the second full p
 | Static IR drop, shift (random fill) | as above | 0.18% (2.21 mV, worst rail) | G3 |
 | Power | | 58.6 mW (pads 30.2 mW) functional, 42.7 mW shift | G3 |
 | FIFO to fail status | 5 core cycles | 3 register stages | G3, own check |
-| Scan shift | every chain of every group | flush passes through 16 chains of 322 to 349, 15,716 shift edges and a capture | G3, own check |
+| Scan shift | every chain of every group | flush passes through 16 chains of 322 to 349, 15,716 shift edges and a capture, lengths, pins and groups as in the integration notes | G3 netlist, own check |
 | Four-state reset | no control output unknown | passes, 8 runs (netlist and RTL) | G3, own check |
-| Memory self-test on the final netlist | passes | the bench's self-test runs pass on the final netlist (gatesim) | G3 |
-| Standard cells | about 30,000 | 23,776 synthesized, 31,264 placed and routed | G3 |
+| Memory self-test on the final netlist | passes | the bench's self-test runs pass on the final netlist (gatesim), and two seeds pass with the kit's SRAM models in 21,235 cycles (`make mbist-kit-sim`) | G3, own check |
+| Standard cells | about 30,000 | 23,707 synthesized, 31,264 placed and routed | G3 |
 | Core utilization | 53% at RTL freeze | 53.0% frozen netlist; 55.8% routed | G3 |
 | Coverage | 90% lines and branches | 100% and 100% | G3 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors: the descriptor table's clock-gate enable held at 1, and the ring's new_request held at 1 in the request-data logic | G3 |
@@ -75,7 +75,7 @@ run record for how its build was started), F2 (commit 84d91f7) the second full p
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated bench cases (ring programs, DUT faults, expected vectors and read-back) |
 | `flow/` | ORFS synthesis settings, the SDC for all four modes, our OpenROAD stages, the GDS scripts |
-| `scripts/` | the project's own checks (floorplan, resets, scan flush, four-state reset, FIFO latency, clock tree, scan-in hold, hold buffers) |
+| `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, hold buffers) |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs, run records, layout picture |
@@ -94,7 +94,7 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3, and the IHP S
 | `make place` | synthesis and our stages to `build/flow/3_3_place.odb`, with timing reports |
 | `make final` | clock trees, repair per mode and corner, global and detailed routing, `build/flow/6_final.odb` |
 | `make gds` | the final GDS with seal ring and fill |
-| `make signoff` | everything from a clean checkout to GDS, the full sign-off run, a second run for power and IR with the shift workload, and the own checks; it exits non-zero while any of them fails (run F2: SIGNOFF FAIL, the clock-tree report FAIL, the other own checks PASS) |
+| `make signoff` | everything from a clean checkout to GDS, the full sign-off run, a second run for power and IR with the shift workload, and the own checks; it exits non-zero while any of them fails (run G3: SIGNOFF FAIL, the own checks PASS) |
 | `make own-checks` | the project's own checks on the final netlist and database |
 | `make handoff` | after `make signoff`: GDS, netlists, LEF, Liberty at the slow and fast corners, SPEF at the slow, typical and fast corners, the SDC of each mode, per-mode hold reports and per-mode IR reports with drop maps |
 | `make cases` | regenerates `tests/cases/` from the reference model |
