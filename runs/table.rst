@@ -2,7 +2,7 @@ Runs
 ====
 
 Mutant runs are recorded in `Mutants <mutants.rst>`_. ``signoff.csv`` holds the main figures
-of run F2, written by ``make signoff`` (``signoff run --record``), against which later runs are
+of run G4, written by ``make signoff`` (``signoff run --record``), against which later runs are
 compared.
 
 Figures at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty. Up to
@@ -213,3 +213,13 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - 0
      - 55.8%, 31,264 cells
      - `Closure passes <g1_closure_pass.rst>`_
+   * - G4
+     - e7a2ff5, 0279c2c
+     - GDS and sign-off
+     - 0.22 / 0.14
+     - 0.0 / 0.0
+     - 0.05 / 0.05
+     - 0
+     - 0
+     - 55.8%, 31,294 cells
+     - `G4 <g4_release_pass.rst>`_
