@@ -4,8 +4,9 @@ Integration notes
 Ovada-ALPG is delivered as a flat chip with its pad ring, seal ring and fill, so it is integrated
 at board level. One chip serves one DUT site, and the register rings of the sites on a board are
 daisy-chained. The interface specification gives the pins, the register ring, every register
-and the outcome of every pair of requests that can meet. Figures below come from run G3 (commit
-fd8bb76), the latest full pass. G3 is not signed off (see Open items).
+and the outcome of every pair of requests that can meet. Each figure names its run. G4 (commits e7a2ff5
+and 0279c2c) is the latest full pass and G3 (commit fd8bb76) the one before it, with the same
+floorplan, chains and pads. G4 is not signed off (see Open items).
 
 Pads
 ----
@@ -780,54 +781,52 @@ Power
 
 ``make signoff`` runs the power and IR checks twice, once in functional mode and once in shift
 mode with the shift workload. Sign-off gives no figures for memory self-test or capture, because
-each of its runs takes the power of one workload, and no run is made for those two modes. The
-figures below are from run G3.
+each of its runs takes the power of one workload, and no run is made for those two modes. Each
+workload prints the span over which its activity is counted (``power_start_ns`` and
+``power_end_ns``), and sign-off counts only that span. The figures are from run G4.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Workload
-     - Simulated (us)
+     - Counted span (us)
      - Total (mW)
      - Pads (mW)
      - Core (mW)
    * - func
      - ``test=workload``
-     - 1,890
-     - 58.60
-     - 30.24
-     - 28.36
+     - 20.6
+     - 129.08
+     - 85.55
+     - 43.53
    * - shift
      - ``test=shift``
-     - 6.4
-     - 42.74
-     - 25.99
-     - 16.75
+     - 16.0
+     - 74.61
+     - 49.51
+     - 25.10
 
 The functional workload runs a march of two elements (``w0`` then ``r0`` over 32 x 32
 addresses, 2,048 vectors) against a DUT model that inverts every bit it returns, so every one of
-the 1,024 reads fails on all 16 bits and updates the fail map. In run G3 sign-off averaged the
-activity over the whole run, in which the march fills 20.5 us of 1,890 us, so the G3 figure above
-is the mean of a mostly idle chip. The workload now prints the span of its march, from its first
-vector to its last fail-map update (``power_start_ns`` and ``power_end_ns``), and sign-off counts
-activity over that span only. Counted so on the G3 database, sign-off gives 128.73 mW in all and
-43.39 mW in the core, with 85.34 mW in the pads.
+the 1,024 reads fails on all 16 bits and updates the fail map. The span runs from the march's
+first vector to its last fail-map update (855,240 to 875,850 ns of the run), so the figure is
+that of a sustained march. In run G3 the activity was averaged over the whole run, of which the
+march fills about 1%, and gave 58.6 mW.
 
-The shift workload shifts with random data on the scan inputs at every ``clk_core`` edge, and
-activity is counted as transitions per second, so each 10 ns period carries the edges of the one
-group that shifts in it. In G3 it shifted 600 edges, 150 shifts per chain against chains of up
-to 349 flip-flops, so the far half of every chain never saw the random fill and the figure above
-is below the power of a steady shift. The test now shifts one full load of 1,600 edges (400
-shifts per group) and then a second one, and sign-off counts activity over the second load
-only.
+The shift workload drives random data on every scan input at every ``clk_core`` edge. It first
+shifts one full load of 1,600 edges (400 shifts per group, more than the longest chain), and
+the span is the second full load (16,390 to 32,390 ns), so every flip-flop of every chain carries
+random fill. Activity is counted as transitions per second, so each 10 ns period carries the
+edges of the one group that shifts in it. In G3 the test shifted 600 edges, fewer than one load,
+and gave 42.7 mW.
 
 IR drop
 ~~~~~~~
 
 The drop at 1.25 times the workload power is sign-off's drop multiplied by 1.25. For a fixed
 resistive grid with ideal sources every node voltage is linear in the load currents, so no
-second analysis is needed. We checked this once on the G3 database. The grid was solved with
+second analysis is needed. This was checked once on the G3 database. The grid was solved with
 OpenROAD's ``analyze_power_grid`` at 1 and at 1.25 times the functional workload's power of every
 instance, with sign-off's layer resistances and pad sources. At 1x it reproduced sign-off's
 voltage at every node, and at 1.25x it differed from 1.25 times sign-off's drop by at most 1 uV,
@@ -844,37 +843,32 @@ the resolution of the voltage file, over 155,179 VDD and 155,169 VSS nodes.
      - At 1.25x (%)
    * - func
      - VDD
-     - 2.57
-     - 0.214
-     - 3.21
-     - 0.267
+     - 4.25
+     - 0.354
+     - 5.32
+     - 0.443
    * - func
      - VSS
-     - 2.42
-     - 0.202
-     - 3.03
-     - 0.252
+     - 3.41
+     - 0.285
+     - 4.27
+     - 0.356
    * - shift
      - VDD
-     - 2.21
-     - 0.184
-     - 2.76
-     - 0.230
+     - 3.06
+     - 0.255
+     - 3.82
+     - 0.319
    * - shift
      - VSS
-     - 1.75
-     - 0.146
-     - 2.19
-     - 0.183
+     - 2.44
+     - 0.203
+     - 3.05
+     - 0.254
 
-Percentages are of 1.2 V, and the limit at 1.25x is 2%. Over the march alone (G3 database) the
-functional drops are 4.23 mV on VDD and 3.41 mV on VSS, which is 5.29 mV (0.441%) and 4.26 mV (0.355%) at
-1.25x. Because the drop is linear, the core power over the march could grow about fourfold
-before the drop reached the limit, if it were spread in the same way. Every figure rests on the
-workloads described above.
-
-The worst drops lie in the northern half of the core, among clock buffers and clock gates, and
-the reports list them with their locations.
+Percentages are of 1.2 V, and the limit at 1.25x is 2%. The worst drops lie in the northern half
+of the core, among clock buffers, and the reports list them with their locations. The drop maps
+of run G4 at 1.25x are committed with the run record.
 
 Reports and maps
 ~~~~~~~~~~~~~~~~
@@ -908,27 +902,30 @@ and the keep-out run the two core rings, on TopMetal1 and TopMetal2.
 Open items
 ----------
 
-G3 ended SIGNOFF FAIL on two open classes, and two mutants survived. They stand in the project's
-open list with their figures.
+G4 ended SIGNOFF FAIL on two open classes, one own check missed its target, and two mutants
+survived. They stand in the project's open list with their figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (G3)
+     - Figure (G4)
      - Cause, and what it means at the board
-   * - Capture setup on the ring inputs
-     - -0.42 ns at the slow corner, ``ring_load`` into the ring frame, 27 endpoints, total
-       -3.1 ns
-     - The delay cells that close the ring inputs' hold in capture at the fast corner cost setup
-       at the slow corner. Until it is closed, ``ring_sdi`` and ``ring_load`` must settle within
-       4.58 ns of a ``clk_core`` edge in capture, against the 5 ns budget. Functional, self-test
-       and shift setup and every hold are met.
-   * - Slew and capacitance
-     - 15 pins over their slew limit (worst 4.03 ns against 2.51 ns) and 6 over their
-       capacitance limit (worst 319 fF against 300 fF), at the slow corner
-     - Nets that the ECO's last round routed after it had judged them. Sign-off timing includes
-       these slews.
+   * - Slew at two SRAM data inputs
+     - ``u_x_scramble_ram`` ``A_DIN[10]`` 0.666 ns and ``A_DIN[14]`` 0.5955 ns against the
+       macro's 0.595 ns limit, at the slow corner
+     - The ECO sized drivers on the previous route, and the last detailed route lengthened these
+       two nets. Sign-off timing includes these slews, and the X scramble table's write path
+       meets setup and hold.
+   * - Antenna
+     - one net, ``net12542`` at ``wire12541/A``, Metal2 ratio 307 against 200
+     - The antenna stage stopped after its third diode round with this net left. It is a
+       manufacturing risk to one buffer's gate, not a timing one.
+   * - Skew of shift group 3 (own clock-tree report)
+     - 0.682 ns against 0.6 ns at the slow corner, latest sink ``u_core.u_ring.ring_addr[11]``
+       at 3.240 ns
+     - Shift timing, setup and hold, is met with this skew in sign-off, so the tester sees no
+       difference. The cause was not traced.
    * - Mutant survivor
      - the descriptor table's clock-gate enable held at 1
      - The testbench cannot tell a clock gate that never closes. Function is unchanged, and only

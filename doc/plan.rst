@@ -689,7 +689,7 @@ Size in cells
 ~~~~~~~~~~~~~
 
 With ``DELAY_DEPTH`` at 48, the top of its range, synthesis gives 23,707 standard cells and the
-routed chip 31,264 (G3). Both count every standard cell, with pads, pad fillers, filler cells and
+routed chip 31,294 (G4; 31,264 in G3). Both count every standard cell, with pads, pad fillers, filler cells and
 macros left out: the synthesis figure from the synthesis statistics, the routed one from the
 final DEF.
 
@@ -1050,9 +1050,9 @@ The grid was planned for 120 mA of core current (about 145 mW), an estimate made
 power was measured. The SRAMs account for about 40 mW of that, from the kit's typical-corner
 access energies (48 pJ a read and 59 pJ a write on a 2P 1024x32 port, 26 pJ a read of a 1P
 1024x16), with a read and a write on three fail-map macros and a read of each of the four tables
-every cycle. G3 measured 58.6 mW at the functional workload, 30.2 mW of it in the pad cells, and
-42.7 mW at the shift workload, at the typical corner, so the planning current is several times
-what the core draws.
+every cycle. G4 measured 129.1 mW over the functional march, 85.5 mW of it in the pad cells and
+43.5 mW in the core, and 74.6 mW over a full load of random fill in shift (25.1 mW in the core),
+at the typical corner. The planning current is about three times what the core draws.
 
 .. list-table::
    :header-rows: 1
@@ -1073,8 +1073,8 @@ what the core draws.
    * - Total, 1.6% of 1.2 V
      - 19.2
 
-The sign-off IR check measured 2.57 mV on VDD and 2.42 mV on VSS for the whole path at the
-functional workload, and 2.21 mV and 1.75 mV at the shift workload (G3), about a seventh of the
+The sign-off IR check measured 4.25 mV on VDD and 3.41 mV on VSS for the whole path over the
+functional march, and 3.06 mV on the worse rail over the shift load (G4), under a quarter of the
 budget.
 
 Core ring and pad connections
