@@ -217,10 +217,10 @@ bench ran every test on the RTL and on the synthesized and final netlists.
        and their delay cells were sized for the short ``clk_rx`` tree.
      - medium
      - The hold repair of the capture mode, last on extracted parasitics, adds the cells that
-       capture needs.
+       capture needs, and keeps them off nets with little slow-corner setup slack.
      - sign-off input hold in ``capture`` at three corners (run S5: ring inputs 0.09 ns at the fast
        corner)
-     - G3 (hold met, capture setup on the ring inputs open)
+     - G4 (hold met, capture setup met with 0.14 ns; run S9)
    * - T7
      - The ring's answer crosses the die to the register file in one cycle, the shape of path
        that missed setup by 4.5 ns on the request side, and the request stage is not pinned
