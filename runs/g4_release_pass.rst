@@ -113,7 +113,7 @@ Hand-off
 
 ``make handoff`` wrote every view, and its checks passed: both timing models within 2 ps of
 flat timing at 30 port figures each, the LEF with every port and the die size, and each SPEF with
-every routed net. The eight hold reports equal sign-off's worst hold to the 0.1 ps, with no
+every routed net. The eight hold reports equal sign-off's worst hold within 0.1 ps, with no
 violating endpoint. The IR reports give 5.32 mV (0.44%) on VDD in functional mode and 3.82 mV
 (0.32%) in shift at 1.25 times the workload power. Excerpts and the VDD drop maps are in
 ``g4_handoff``.
