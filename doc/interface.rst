@@ -639,6 +639,11 @@ of the differences below. Each row gives the rule that settles one of them.
      - The same
      - Undefined. It never happens, because the self-test enables one port per cycle and the
        fail map writes on port B only.
+   * - Clock edge with every enable low
+     - No access, and after the first 400 ns the model reports an error
+     - No access, with no report
+     - Never happens, because the wrapper's clock gate opens only for a cycle in which one of
+       the macro's enables is high (plan, Memories).
    * - ``A_DLY``, ``B_DLY``
      - Ignored
      - Ignored

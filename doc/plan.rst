@@ -174,6 +174,16 @@ Every SRAM sits behind a wrapper (``sram_1p_256x64``, ``sram_1p_1024x16``, ``sra
 ``sram_2p_512x32``). The wrapper ties ``A_DLY`` and ``B_DLY`` high, drives the macro's clock
 and BIST clock pins from one clock gate (``u_clock_gate``) and holds ``MEN`` low in scan mode.
 
+The gate's enable is the OR of the enables at the macro's pins (``A_MEN`` and ``A_BIST_MEN``,
+and on a two-port macro also ``B_MEN`` and ``B_BIST_MEN``), and the gate latches it while the
+core clock is low. The macro clock therefore pulses at a core clock edge when one of those
+enables is high before the edge, which includes every edge at which the macro reads or writes,
+and stays low at every edge with all of them low. The descriptor table, for example, is clocked
+only for its stream reads during a pattern, for ring accesses and for the self-test, and in scan
+mode, where every enable is held low, no macro is clocked at all. The testbench's SRAM models
+report a clock edge with every enable low as an error, and a missing pulse shows up as a lost
+read or write.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 8 22 14 14

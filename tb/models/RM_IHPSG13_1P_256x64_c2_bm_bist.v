@@ -32,6 +32,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
         .a_bm         (A_BIST_EN ? A_BIST_BM   : A_BM),
         .a_functional (!A_BIST_EN),
         .a_dout       (A_DOUT),
+        .any_enable   (A_MEN | A_BIST_MEN),
         .b_clk        (1'b0),
         .b_men        (1'b0),
         .b_wen        (1'b0),

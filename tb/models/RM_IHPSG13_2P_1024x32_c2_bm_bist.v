@@ -47,6 +47,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
         .a_bm         (A_BIST_EN ? A_BIST_BM   : A_BM),
         .a_functional (!A_BIST_EN),
         .a_dout       (A_DOUT),
+        .any_enable   (A_MEN | A_BIST_MEN | B_MEN | B_BIST_MEN),
         .b_clk        (B_BIST_EN ? B_BIST_CLK  : B_CLK),
         .b_men        (B_BIST_EN ? B_BIST_MEN  : B_MEN),
         .b_wen        (B_BIST_EN ? B_BIST_WEN  : B_WEN),

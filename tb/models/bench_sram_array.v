@@ -14,6 +14,7 @@ module bench_sram_array #(
     input      [WIDTH-1:0]     a_bm,
     input                      a_functional,
     output reg [WIDTH-1:0]     a_dout,
+    input                      any_enable,
     input                      b_clk,
     input                      b_men,
     input                      b_wen,
@@ -43,6 +44,11 @@ module bench_sram_array #(
     reg [1:0]       b_access;
     reg [ADDR_BITS-1:0] a_word;
     reg [ADDR_BITS-1:0] b_word;
+
+    // Clock edges with every enable low
+    // The wrapper's clock gate opens only for a cycle in which one of the macro's enables is
+    // high, so an edge at a port clock with all of them low is reported, once per macro.
+    integer idle_edges;
 
     // Fault selection
     // The instance path is matched by substring so that one plusarg finds the macro in the RTL
@@ -128,6 +134,15 @@ module bench_sram_array #(
         b_dout = noise[WIDTH-1:0];
         a_time = -1.0;
         b_time = -1.0;
+        idle_edges = 0;
+    end
+
+    always @(posedge a_clk or posedge b_clk) begin
+        if (!any_enable && $realtime >= SETTLE_TIME) begin
+            idle_edges = idle_edges + 1;
+            if (idle_edges == 1)
+                $error("SRAM %0s: clock edge with every enable low", path);
+        end
     end
 
     // Port A
