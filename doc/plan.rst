@@ -510,6 +510,15 @@ a response register and flips an acknowledge toggle back, which the ring side sy
 the same way. The request and response registers are held stable while their toggle is
 crossing, so only the toggles need synchronizers.
 
+The core copies the request fields once per request, at the edge at which it first sees the
+synchronized toggle changed, and the register file and the request stages of the units read only
+that copy, the last of them two core cycles later. The ring side changes its fields only at a
+``ring_load`` that finds the previous request answered, or after a ring reset has cleared the
+frame and a new request has been shifted in, at least 49 ring cycles. Both come later than that
+last read, so a copy taken at every core edge would give the same results at every pin. It
+would, however, sample the ring's registers while they change, which is why the copy waits for
+the toggle.
+
 The round trip sets the least spacing of ``ring_load`` pulses. Loading the request and
 flipping the toggle takes one ring cycle (50 ns), synchronizing into the core up to 30 ns, the
 register file's decode and the memory port up to ten core cycles (100 ns), the acknowledge
