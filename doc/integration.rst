@@ -928,12 +928,13 @@ survived. They stand in the project's open list with their figures.
        difference. The cause was not traced.
    * - Mutant survivor
      - the descriptor table's clock-gate enable held at 1
-     - The testbench cannot tell a clock gate that never closes. Function is unchanged, and only
-       the table's clock power would rise.
+     - Function is unchanged, and only the table's clock power would rise. Caught from run M5
+       on, where the testbench's SRAM models report a clock edge with every enable low.
    * - Mutant survivor
      - the ring's ``new_request`` held at 1 in the logic that copies the request data
-     - The copy would be taken every cycle instead of once per request. The ring holds those
-       fields steady while a request is in the core, so the testbench sees no difference.
+     - The copy would be taken every cycle instead of once per request. The ring changes those
+       fields only after the core's last read of the copy (plan, Ring handshake), so no pin shows
+       a difference. Still a survivor in run M5.
 
 Final GDS
 ---------

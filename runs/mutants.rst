@@ -1,4 +1,4 @@
-Mutants (M1 to M4)
+Mutants (M1 to M5)
 ==================
 
 M1 to M3 ran ``signoff run --only mutants`` on the RTL with the ten-run bench and stayed at 25 of
@@ -35,6 +35,16 @@ and 100% of branches (422 of 422).
      - 28 of 30
      - 19 of 20
      - 19, 29; control 100
+   * - G4
+     - none (sign-off run G4, on the draw of M5)
+     - 29 of 30
+     - 19 of 20
+     - 19; control 100
+   * - M5
+     - SRAM models report a clock edge with every enable low
+     - 30 of 30
+     - 19 of 20
+     - control 100
 
 One mutant in each draw was proved equivalent and is not counted (27, the reset value of the
 sequencer's ring stage, and 98, the self-test start held low in one condition).
@@ -75,3 +85,75 @@ What survives:
 - 100 (control) copies the ring request into the core every cycle instead of once. The ring
   holds the fields until the request is answered, and a ring reset lasts longer than any access,
   so the copy never changes while the core uses it.
+
+M5
+--
+
+RTL changes after M4 moved the draw, so the numbers here are those of run G4. M5 repeats G4's
+draw exactly (the same 50 mutants at the default seed): 0 to 31 over all modules and 90 to 110
+in control logic, with 14, 27 and 98 proved equivalent and not counted. G4 left 19 and 100.
+M5 ran ``signoff run signoff/ovada.toml -j 2 --only bench,mutants`` on commit 257ce70.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 600 s
+   100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   note: survivor 100 (control): rtl/register_ring.v:175: u_core.u_ring.new_request stuck at 1
+         as the condition of 'if (new_request) begin', in the logic of u_core.u_ring.req_wdata
+
+19 holds the descriptor table's clock-gate enable at 1, so the macro is clocked in every cycle.
+The plan (Memories) now states when a macro clock pulses: at a core edge before which one of the
+macro's enables is high, and at no other edge. The testbench's SRAM models count clock edges
+with every enable of their macro low, after the 400 ns power-up reset, and report the first as an
+error. The check covers all ten macros in every run, and since it looks only at the macro's own
+pins it works on RTL and on netlists alike. The mutant fails the first run that the check tried
+(shift) at the first idle edge of the table:
+
+::
+
+   [425.0 ns] %Error: bench_sram_array.v:144: Assertion failed in
+   ovada_tb.dut.u_core.u_pattern.u_sequencer.u_descriptor_ram.u_macro.u_array: SRAM ...:
+   clock edge with every enable low
+
+The ring run fails the same way at 405 ns when it is built by hand against the mutated design.
+
+100 copies the ring request's write data into the core at every core edge instead of once per
+request. No legal ring sequence tells it apart. The copy is read in the cycle in which the
+request reaches the register file (register writes and ``CTRL``) and in the next one, when the
+units' request stages take it for a memory write. The ring changes its request fields only at a
+``ring_load`` that finds the request answered, at least one ring cycle after the answer and so
+after both reads, or after a ring reset, which clears the frame, so that a new request needs at
+least 49 shifts (2.45 us). Shifting the next frame through the daisy chain changes the frame
+register only, never the request fields. The ring run already loads frames 16 and two ring
+cycles apart and the resets run resets the ring during table and bitmap writes, and the mutant
+passes all ten runs. A check on the copy itself would have to look inside the chip from the
+testbench, which the sign-off rules for the bench do not allow, and no SRAM pin carries the copy
+outside a request. The mutant check's bounded proof stopped at its limit ("No output failed in 7
+frames"). The reason is written in the plan (Ring handshake), and 100 stays a survivor. The
+control draw passes with it.
+
+The bench and the mutant check were timed before (commit 225c8db, from a copy of it outside the
+worktree) and after (257ce70) on the same machine with two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ``--only bench``, wall time
+     - 54 s
+     - 58 s
+   * - ``--only bench,mutants``, mutant check
+     - 649 s (29 of 30, survivors 19 and 100)
+     - 600 s
+   * - ``--only coverage``
+     - 100% of lines (838), 100% of branches (439), run G4
+     - 100% of lines (838), 100% of branches (439), 66 s
+
+Sign-off's gatesim check was not run with the new model check. Instead, the bench was built by
+hand against G4's final netlist, as sign-off's gate-level build does but with these models, and
+eight runs passed: shift and mbist from all ones and from a random start, ring from both,
+resets from a random start and reset_random from all ones. Workload, patterns, failmap, rx_loss
+and mbist_fault were not run on a netlist, and the synthesized netlist not at all.
