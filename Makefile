@@ -206,9 +206,38 @@ signoff: $(FINAL_GDS) build/flow/6_final.v
 clean:
 	rm -rf build/*
 
-# Layout picture committed under runs/
-picture: $(PLACED_ODB)
-	ODB=$(PLACED_ODB) PICTURE=runs/placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
+# Routed layout picture committed under runs/
+picture: build/flow/6_final.odb
+	ODB=build/flow/6_final.odb PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
+
+# Records of a finished run under runs/: the ten worst setup paths in func and capture at the slow
+# corner, and the placement picture by unit. They read the run's databases and sign-off output as
+# they stand and have no prerequisites, so that no stage is rebuilt for them.
+RUN ?=
+RECORDS_FINAL_ODB ?= $(HANDOFF_ODB)
+RECORDS_PLACED_ODB ?= $(PLACED_ODB)
+RECORDS_SIGNOFF ?= $(SIGNOFF_OUT)
+RECORDS_DIR := build/records
+RECORDS_RUN := openroad -exit -no_splash -threads 1
+.PHONY: records
+records:
+	@test -n "$(RUN)" || { echo "Error: records needs RUN=name, for example RUN=g4"; exit 1; }
+	@mkdir -p $(RECORDS_DIR)
+	grep -q "\": \"$$(sha256sum < $(RECORDS_FINAL_ODB) | cut -d' ' -f1)\"" $(RECORDS_SIGNOFF)/report.json \
+	    || { echo "Error: $(RECORDS_SIGNOFF) is not sign-off of $(RECORDS_FINAL_ODB)"; exit 1; }
+	for mode in func capture; do \
+	    FLOW_DIR=$(abspath flow) ODB=$(abspath $(RECORDS_FINAL_ODB)) MODE=$$mode \
+	        SPEF=$(abspath $(RECORDS_SIGNOFF))/parasitics/$(SIGNOFF_CORNER_slow).spef \
+	        SIGNOFF_REPORT=$(abspath $(RECORDS_SIGNOFF))/report.json \
+	        $(RECORDS_RUN) flow/scripts/setup_report.tcl > $(RECORDS_DIR)/setup_$$mode.rpt 2>&1 \
+	        || { tail -5 $(RECORDS_DIR)/setup_$$mode.rpt; exit 1; }; \
+	done
+	{ cat $(RECORDS_DIR)/setup_func.rpt; echo; echo; cat $(RECORDS_DIR)/setup_capture.rpt; } > runs/$(RUN)_setup_paths.txt
+	ODB=$(abspath $(RECORDS_PLACED_ODB)) BOXES=$(abspath $(RECORDS_DIR))/placement_units.txt \
+	    $(RECORDS_RUN) scripts/unit_picture.tcl > $(RECORDS_DIR)/placement_units.log 2>&1 \
+	    || { tail -5 $(RECORDS_DIR)/placement_units.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/unit_picture.py $(RECORDS_DIR)/placement_units.txt runs/placement.png
+	tail -n 12 $(RECORDS_DIR)/placement_units.log
 
 # IR drop reports and maps for each mode's workload, from the two sign-off runs
 IR_REPORTS := $(HANDOFF)/reports

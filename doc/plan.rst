@@ -865,6 +865,101 @@ the south side.
 The macro placement script finds the macros by query and places them by these relations. The
 floorplan is judged at global placement and global route.
 
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+The picture shows the placed database of run G4 with every standard cell coloured by its unit,
+beside the routed chip in the README. Synthesis flattens the hierarchy, so only the registers
+and clock gates keep their unit in their instance names (5,184 of the 29,060 cells). Every other
+cell is given the unit that most of its neighbours on signal nets have, repeated until nothing
+changes, and nets with more than 16 pins are left out of that count. 129 cells end without a
+unit. ``make records`` draws the picture (``scripts/unit_picture.tcl`` and
+``scripts/unit_picture.py``).
+
+.. image:: ../runs/placement.png
+   :alt: Placed cells of run G4 coloured by unit
+
+The table gives where each unit's cells stand, as the 10th to 90th percentile of their centres
+in um from the core's southwest corner. In G4 the fail channel spans y = 385 to 627, the row and
+column counters 1,055 to 1,440, channel 2 1,440 to 1,682 and the top macro row 1,682 to 2,019.
+The east strip begins at x = 1,631, the east edge of the macro column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - x (um)
+     - y (um)
+   * - Sequencer
+     - 6,394
+     - 315 to 952
+     - 1,552 to 1,986
+   * - Address generator
+     - 682
+     - 822 to 1,064
+     - 1,971 to 2,066
+   * - Scrambler
+     - 2,467
+     - 1,033 to 1,450
+     - 1,555 to 1,786
+   * - Data topology
+     - 561
+     - 1,414 to 1,811
+     - 1,544 to 1,654
+   * - Output registers
+     - 326
+     - 1,071 to 1,914
+     - 928 to 1,956
+   * - Register ring and resets
+     - 1,269
+     - 1,023 to 1,417
+     - 1,128 to 1,567
+   * - Self-test
+     - 2,300
+     - 578 to 1,372
+     - 421 to 1,484
+   * - Receive FIFO
+     - 1,044
+     - 57 to 222
+     - 1,302 to 1,495
+   * - Delay line
+     - 9,532
+     - 1,662 to 2,034
+     - 1,034 to 1,775
+   * - Compare
+     - 740
+     - 864 to 1,497
+     - 1,503 to 1,877
+   * - Bitmap and counter logic
+     - 3,616
+     - 564 to 1,273
+     - 512 to 1,574
+
+The pattern path follows the plan up to the output registers. The sequencer fills the west half
+of channel 2 and the north strip above the descriptor table, the address generator sits in the
+north strip next to it, and the scrambler and the topology logic stand in channel 2 under the X
+and Y tables and the topology table. The self-test logic and the bitmap and counter logic sit at
+the pin edges of their macros in the fail channel and channel 2.
+
+Three parts of the data flow are placed elsewhere than planned. Only 4 of the 20 address output
+registers are in the north strip under their pads. The other 16 stand at the east end of channel
+2 next to the scrambler (x = 1,528 to 1,909, y = 1,531 to 1,905 in the routed database), so the
+address travels to the north pads after the register. G4's worst output path (``pat_addr[3]``,
+1.711 ns in func) still has room for that route.
+
+The register ring stands below the column counters and in channel 2, about 1,100 um north of its
+pads on the south edge, and not at the south end of the east strip. Its memory port runs along
+channel 2 to the SRAMs, which most likely pulls it there. In capture the path from the
+``ring_load`` pad to the ring's frame registers is the worst setup path of G4 (0.139 ns).
+
+The fail path lies higher than planned. The receive FIFO is in the west strip level with the
+counters, the delay line fills the east strip from the counters up to the top macro row instead
+of standing level with the fail channel, and the compare logic follows it into channel 2. The
+returned data therefore crosses the chip along channel 2, and the bitmap addresses and fail
+flags come back down through the strips to the bitmaps in the fail channel. G4 meets setup on
+all of these paths.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
