@@ -1044,9 +1044,17 @@ The SPEF files are exactly the parasitics that sign-off timed, so a timing run a
 sees what sign-off saw. They come from one extraction with the kit's rules and sign-off's via
 resistances, and the corner is carried in the header as ``*C_UNIT 1.12 PF`` at slow (maximum
 RC), ``1 PF`` at typical and ``0.88 PF`` at fast (minimum RC). A reader that ignores the
-multiplier gets nominal capacitance. The 69 port nets, from each pad cell to its bond pad, are
-special wiring and have no parasitics. The check compares the net names of each SPEF with the
+multiplier gets nominal capacitance. The check compares the net names of each SPEF with the
 database. On G3 each of the three files held all 31,624 routed nets and no other.
+
+The SPEF files give no parasitics for 73 drivers, the same at every corner. 69 of them drive the
+signal port nets (27 inputs and 42 outputs), each of which joins a pad cell's pad pin to the bond
+pad that abuts it. These nets have no wire, so the extraction writes nothing for them, and the
+bond pad has no timing view, so its capacitance is in neither. The other four are the ``pad``
+and ``padres`` pins of the two reserved analog pads, which are unconnected and time nothing. The
+bond pad's Metal2 plate is about 0.10 pF (0.113 pF at slow). Integration must add it to every
+signal port, because without it the setup slack at the inputs of G4 is up to 0.19 ns too high
+(run record S12).
 
 The LEF abstract gives the die outline (2,807.04 um square), a pin on TopMetal2 over each bond
 pad (69 signal ports, and VDD, VSS, IOVDD and IOVSS with one shape for each of their pads) and
