@@ -1052,9 +1052,9 @@ signal port nets (27 inputs and 42 outputs), each of which joins a pad cell's pa
 pad that abuts it. These nets have no wire, so the extraction writes nothing for them, and the
 bond pad has no timing view, so its capacitance is in neither. The other four are the ``pad``
 and ``padres`` pins of the two reserved analog pads, which are unconnected and time nothing. The
-bond pad's Metal2 plate is about 0.10 pF (0.113 pF at slow). Integration must add it to every
-signal port, because without it the setup slack at the inputs of G4 is up to 0.19 ns too high
-(run record S12).
+bond pad's Metal2 plate is about 0.10 pF, and the SDC adds 0.113 pF for it to every signal port
+at every corner, so a timing run with these SPEF files and the hand-off SDC includes it. Without
+it, the setup slack at the inputs of G4 was up to 0.19 ns too high (run record S12).
 
 The LEF abstract gives the die outline (2,807.04 um square), a pin on TopMetal2 over each bond
 pad (69 signal ports, and VDD, VSS, IOVDD and IOVSS with one shape for each of their pads) and

@@ -103,12 +103,19 @@ Fix
 ---
 
 The extraction misses this class of net, ports joined by abutment to a cell without a timing
-view, and the extraction belongs to the sign-off command. Our constraints can carry the load, as
-a pin load of 0.113 pF on every signal port at every corner beside the board's driving cell and
-10 pF.
+view, and the extraction belongs to the sign-off command. Our constraints can carry the load, so
+``flow/constraints/ovada.sdc`` now adds 0.113 pF to every signal port at every corner, beside
+the board's driving cell and 10 pF. The slow figure is kept at fast too, where it is the
+pessimistic side for setup and for hold at the ports. Placement, clock-tree, repair and ECO
+stages read the same SDC, so the next full run repairs the port paths with it, and the hand-off
+SDC carries it to integration. The ECO reads its SPEF before the SDC, and that order gave the same
+figures on G4 with the new SDC (capture 0.0658 ns, shift 0.0040 ns). Sign-off's early run on G4's
+placed database with the new SDC passed its lock, sdc, constrained and exceptions checks.
 
 Unchecked
 ---------
 
-The typical corner, and shift and mbist hold at fast with 0.089 pF, were not timed. The bond
+The flow has not been rerun with the new SDC, so the release run gives the first repaired and
+signed-off figures with it. The typical corner, and shift and mbist hold at fast with 0.089 pF,
+were not timed, and the hand-off's timing-model check was not run with the new SDC. The bond
 pad's capacitance is an estimate from the LEF's per-area figure and was not extracted.

@@ -76,9 +76,15 @@ if {$mode in {shift capture}} {
     set_case_analysis 1 [get_ports {rst_core_n rst_rx_n rst_ring_n}]
 }
 
-# Board
+# Board and bond pads
+# A signal port's net joins its pad cell to the abutting bond pad without a wire, so the extraction
+# gives it no parasitics, and the bond pad has no timing view. Its Metal2 plate over the substrate,
+# 70 x 70 um, is 0.101 pF by the kit's LEF area and edge capacitance and 0.113 pF with the slow
+# corner's 12%. Every signal port carries that at every corner, in addition to the board.
+set bond_pad 0.113
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load -pin_load $bond_pad [all_inputs]
+set_load [expr {10.0 + $bond_pad}] [all_outputs]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
