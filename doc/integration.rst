@@ -1065,7 +1065,7 @@ and no other, and the die's size.
 
 The SDC files are written by ``write_sdc`` in the hold sessions below, so they hold the
 constraints exactly as the timer read them in each mode, including the board's driving cell and
-10 pF load. Times are in ns and loads in pF, as in the kit's Liberty. Read back on G3's database
+10 pF load and the bond pads' 0.113 pF. Times are in ns and loads in pF, as in the kit's Liberty. Read back on G3's database
 at the fast corner with sign-off's SPEF, the func, shift and capture files gave sign-off's setup
 and hold WNS to the ps. That reading is no part of ``make handoff``.
 
@@ -1095,7 +1095,7 @@ arcs.
 
 The check times the flat routed database at the same corner with the same SPEF and SDC, without
 the derates, and compares setup and hold of four inputs and clock-to-output of seven outputs at
-the board's 10 pF, each for a rising and a falling pin. It also asks for setup and hold arcs on
+the SDC's output load (10.113 pF with the bond pad), each for a rising and a falling pin. It also asks for setup and hold arcs on
 every timed input and a clock arc on every output. The tolerance is 2 ps. On G3 all 30 figures
 of each corner agreed within 0.01 ps. A few of them, with the flat figure under the
 specification's 5% derates beside:

@@ -112,10 +112,15 @@ SDC carries it to integration. The ECO reads its SPEF before the SDC, and that o
 figures on G4 with the new SDC (capture 0.0658 ns, shift 0.0040 ns). Sign-off's early run on G4's
 placed database with the new SDC passed its lock, sdc, constrained and exceptions checks.
 
+The hand-off's timing-model check evaluated the model's clock-to-output tables at a fixed 10 pF,
+so with the new SDC it failed on every output by 18 to 19 ps at slow. It now takes the SDC's
+output load, and the models written from G4 with the new SDC pass at both corners (30 figures
+within 0.01 ps).
+
 Unchecked
 ---------
 
 The flow has not been rerun with the new SDC, so the release run gives the first repaired and
 signed-off figures with it. The typical corner, and shift and mbist hold at fast with 0.089 pF,
-were not timed, and the hand-off's timing-model check was not run with the new SDC. The bond
+were not timed, and the other hand-off targets were not run with the new SDC. The bond
 pad's capacitance is an estimate from the LEF's per-area figure and was not extracted.

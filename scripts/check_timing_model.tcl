@@ -19,8 +19,7 @@ foreach name {ODB SPEF LIBERTY MODEL_SDC} {
 }
 set corner $::env(CORNER)
 
-# Board load of the SDC in pF, and the agreement asked for
-set load 10.0
+# Agreement asked for
 set tolerance 0.002
 
 # Arcs of the model
@@ -78,6 +77,9 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
+
+# Output load of the SDC in pF, the board's 10 pF and the bond pad
+set load [expr {10.0 + $::bond_pad}]
 
 # Flat figures as the model defines them
 # An input's setup is its data delay to a register less that register's clock delay plus the
