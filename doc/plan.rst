@@ -911,7 +911,7 @@ The east strip begins at x = 1,631, the east edge of the macro column.
      - 326
      - 1,071 to 1,914
      - 928 to 1,956
-   * - Register ring and resets
+   * - Register ring, resets and clocking
      - 1,269
      - 1,023 to 1,417
      - 1,128 to 1,567

@@ -8,7 +8,7 @@ import klayout.lay as lay
 boxes_file, picture = sys.argv[1:3]
 
 units = [
-    ("ring", "register ring and resets", 0x00c000),
+    ("ring", "ring, resets, clocking", 0x00c000),
     ("sequencer", "sequencer", 0xffd700),
     ("address_generator", "address generator", 0xff7f00),
     ("scrambler", "scrambler", 0xff2020),
