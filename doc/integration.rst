@@ -1045,9 +1045,17 @@ The SPEF files are exactly the parasitics that sign-off timed, so a timing run a
 sees what sign-off saw. They come from one extraction with the kit's rules and sign-off's via
 resistances, and the corner is carried in the header as ``*C_UNIT 1.12 PF`` at slow (maximum
 RC), ``1 PF`` at typical and ``0.88 PF`` at fast (minimum RC). A reader that ignores the
-multiplier gets nominal capacitance. The 69 port nets, from each pad cell to its bond pad, are
-special wiring and have no parasitics. The check compares the net names of each SPEF with the
+multiplier gets nominal capacitance. The check compares the net names of each SPEF with the
 database. On G3 each of the three files held all 31,624 routed nets and no other.
+
+The SPEF files give no parasitics for 73 drivers, the same at every corner. 69 of them drive the
+signal port nets (27 inputs and 42 outputs), each of which joins a pad cell's pad pin to the bond
+pad that abuts it. These nets have no wire, so the extraction writes nothing for them, and the
+bond pad has no timing view, so its capacitance is in neither. The other four are the ``pad``
+and ``padres`` pins of the two reserved analog pads, which are unconnected and time nothing. The
+bond pad's Metal2 plate is about 0.10 pF, and the SDC adds 0.113 pF for it to every signal port
+at every corner, so a timing run with these SPEF files and the hand-off SDC includes it. Without
+it, the setup slack at the inputs of G4 was up to 0.19 ns too high (run record S12).
 
 The LEF abstract gives the die outline (2,807.04 um square), a pin on TopMetal2 over each bond
 pad (69 signal ports, and VDD, VSS, IOVDD and IOVSS with one shape for each of their pads) and
@@ -1058,7 +1066,7 @@ and no other, and the die's size.
 
 The SDC files are written by ``write_sdc`` in the hold sessions below, so they hold the
 constraints exactly as the timer read them in each mode, including the board's driving cell and
-10 pF load. Times are in ns and loads in pF, as in the kit's Liberty. Read back on G3's database
+10 pF load and the bond pads' 0.113 pF. Times are in ns and loads in pF, as in the kit's Liberty. Read back on G3's database
 at the fast corner with sign-off's SPEF, the func, shift and capture files gave sign-off's setup
 and hold WNS to the ps. That reading is no part of ``make handoff``.
 
@@ -1088,7 +1096,7 @@ arcs.
 
 The check times the flat routed database at the same corner with the same SPEF and SDC, without
 the derates, and compares setup and hold of four inputs and clock-to-output of seven outputs at
-the board's 10 pF, each for a rising and a falling pin. It also asks for setup and hold arcs on
+the SDC's output load (10.113 pF with the bond pad), each for a rising and a falling pin. It also asks for setup and hold arcs on
 every timed input and a clock arc on every output. The tolerance is 2 ps. On G3 all 30 figures
 of each corner agreed within 0.01 ps. A few of them, with the flat figure under the
 specification's 5% derates beside:
