@@ -4,7 +4,7 @@ SHELL := /bin/bash
 JOBS ?= 4
 export NUM_CORES ?= $(JOBS)
 
-.PHONY: all cases lint signoff-ci early floorplan-check reset-check ci signoff clean picture
+.PHONY: all cases lint signoff-ci early floorplan-check spares-report reset-check ci signoff clean picture
 
 all: place
 
@@ -20,7 +20,7 @@ lint:
 	  $(wildcard tb/models/*.v) $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 
 include flow/flow.mk
-PLACED_ODB := build/flow/3_3_place.odb
+PLACED_ODB := build/flow/3_4_place.odb
 
 # Sign-off checks that need only the sources
 signoff-ci:
@@ -32,6 +32,11 @@ early: $(PLACED_ODB)
 
 floorplan-check: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) openroad -exit -no_splash -threads $(JOBS) scripts/check_floorplan.tcl | tee build/flow/check_floorplan.log
+
+# Spare clusters of a database, as the table in the integration notes
+SPARES_ODB ?= build/flow/6_final.odb
+spares-report: $(SPARES_ODB)
+	ODB=$(SPARES_ODB) openroad -exit -no_splash scripts/spares_report.tcl | tee build/flow/spares.rst
 
 reset-check: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) openroad -exit -no_splash scripts/check_async_resets.tcl | tee build/flow/check_async_resets.log

@@ -18,7 +18,7 @@ STAGE_COMMON := $(FLOW_SCRIPTS)/load.tcl
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
 global_place: $(FLOW_BUILD)/3_1_gpl.odb
-place: $(foreach mode,$(TIMING_MODES),$(FLOW_BUILD)/3_3_place_$(mode).rpt) $(FLOW_BUILD)/3_3_place.png
+place: $(foreach mode,$(TIMING_MODES),$(FLOW_BUILD)/3_4_place_$(mode).rpt) $(FLOW_BUILD)/3_4_place.png
 
 # Content stamps
 # A stage reruns when the hash of its inputs changes, never for a newer date alone. The hash file is
@@ -39,9 +39,10 @@ $(eval $(call content_stamp,gpl,$(FLOW_BUILD)/2_3_pdn.odb $(STAGE_COMMON) $(FLOW
     $(FLOW_SCRIPTS)/gpl.tcl $(SDC_FILES)))
 $(eval $(call content_stamp,stitch,$(FLOW_BUILD)/3_1_gpl.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan_groups.tcl \
     $(FLOW_SCRIPTS)/stitch.tcl))
-$(eval $(call content_stamp,place,$(FLOW_BUILD)/3_2_stitch.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan_groups.tcl \
+$(eval $(call content_stamp,spares,$(FLOW_BUILD)/3_2_stitch.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/spares.tcl))
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/3_3_spares.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan_groups.tcl \
     $(FLOW_SCRIPTS)/place.tcl $(SDC_FILES)))
-$(eval $(call content_stamp,report,$(FLOW_BUILD)/3_3_place.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/report.tcl \
+$(eval $(call content_stamp,report,$(FLOW_BUILD)/3_4_place.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/report.tcl \
     $(FLOW_SCRIPTS)/image.tcl $(SDC_FILES)))
 
 # Synthesis
@@ -67,17 +68,18 @@ $(eval $(call openroad_stage,2_2_scan,scan,scan))
 $(eval $(call openroad_stage,2_3_pdn,pdn,pdn))
 $(eval $(call openroad_stage,3_1_gpl,gpl,gpl))
 $(eval $(call openroad_stage,3_2_stitch,stitch,stitch))
-$(eval $(call openroad_stage,3_3_place,place,place))
+$(eval $(call openroad_stage,3_3_spares,spares,spares))
+$(eval $(call openroad_stage,3_4_place,place,place))
 
 # Reports at placement
-$(FLOW_BUILD)/3_3_place_%.rpt: $(FLOW_BUILD)/report.hash
+$(FLOW_BUILD)/3_4_place_%.rpt: $(FLOW_BUILD)/report.hash
 	$(FLOW_ENV) MODE=$* $(OPENROAD_RUN) $(FLOW_SCRIPTS)/report.tcl > $@.log 2>&1 \
 	    || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 
-$(FLOW_BUILD)/3_3_place.png: $(FLOW_BUILD)/report.hash
+$(FLOW_BUILD)/3_4_place.png: $(FLOW_BUILD)/report.hash
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(FLOW_SCRIPTS)/image.tcl \
-	    > $(FLOW_BUILD)/logs/3_3_place_image.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/3_3_place_image.log; exit 1; }
+	    > $(FLOW_BUILD)/logs/3_4_place_image.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/3_4_place_image.log; exit 1; }
 
 # Clock trees, repair, routing and the final database
 .PHONY: cts route antenna final
@@ -86,7 +88,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 antenna: $(FLOW_BUILD)/5_11_antenna.odb
 final: $(FLOW_BUILD)/6_final.odb
 
-$(eval $(call content_stamp,cts,$(FLOW_BUILD)/3_3_place.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan_groups.tcl \
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/3_4_place.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan_groups.tcl \
     $(FLOW_SCRIPTS)/cts.tcl $(SDC_FILES)))
 $(eval $(call openroad_stage,4_1_cts,cts,cts))
 
@@ -152,7 +154,7 @@ $(eval $(call content_stamp,final,$(FLOW_BUILD)/5_11_antenna.odb $(STAGE_COMMON)
 $(eval $(call openroad_stage,6_final,final,final))
 
 # Stage netlists for gate-level checks
-$(FLOW_BUILD)/3_3_place.v $(FLOW_BUILD)/4_9_mbist_fast.v: $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb $(FLOW_SCRIPTS)/netlist.tcl
+$(FLOW_BUILD)/3_4_place.v $(FLOW_BUILD)/4_9_mbist_fast.v: $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb $(FLOW_SCRIPTS)/netlist.tcl
 	$(FLOW_ENV) STAGE=$* $(OPENROAD_RUN) $(FLOW_SCRIPTS)/netlist.tcl > $(FLOW_BUILD)/logs/$*_netlist.log 2>&1 \
 	    || { tail -30 $(FLOW_BUILD)/logs/$*_netlist.log; exit 1; }
 

@@ -2,7 +2,7 @@
 # Only the shift-phase counter may have a live RESET_B. Every other register resets synchronously,
 # so a reset asserted just before a clock edge cannot leave a half-cleared address on an SRAM pin.
 
-set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/3_3_place.odb"}]
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/3_4_place.odb"}]
 if {![file exists $odb]} {
     puts "RESETS FAIL: no database $odb"
     exit 1

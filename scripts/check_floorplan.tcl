@@ -1,7 +1,7 @@
 # Floorplan and scan rules on a placed database
-# Usage: openroad -exit -no_splash scripts/check_floorplan.tcl  (ODB defaults to build/flow/3_3_place.odb)
+# Usage: openroad -exit -no_splash scripts/check_floorplan.tcl  (ODB defaults to build/flow/3_4_place.odb)
 
-set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/3_3_place.odb"}]
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/3_4_place.odb"}]
 if {![file exists $odb]} {
     puts "FLOORPLAN FAIL: no database $odb"
     exit 1
@@ -265,10 +265,12 @@ if {abs($utilization - $utilization_target) > $utilization_tolerance} {
 }
 
 # Scan replacement
+# Spare flip-flops are off the chains and are checked with the other spares below.
 set plain {}
 set scan 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match sg13g2_sdf* $master]} {
         incr scan
     } elseif {[string match sg13g2_df* $master]} {
@@ -475,6 +477,41 @@ foreach group {0 1 2 3} {
 }
 if {$chain_faults == 0} {
     pass "chains: 16 chains from rtn_data to pat_data, groups of [dict values $group_count] registers, each under its own group's clock"
+}
+
+# Spare cells
+# Every spare input is tied. The gates and ties are dont_touch, and each flip-flop's clock comes
+# from a tie cell, so that it is neither a clock sink nor on a chain.
+set spare_count 0
+set spare_flops 0
+set spare_faults 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    incr spare_count
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        incr spare_flops
+        set net [[$inst findITerm CLK] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            fail "spares: the clock of [$inst getName] is not tied"
+            incr spare_faults
+        }
+    } elseif {![$inst isDoNotTouch]} {
+        fail "spares: [$inst getName] is not dont_touch"
+        incr spare_faults
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            fail "spares: [$inst getName]/[[$iterm getMTerm] getName] is open"
+            incr spare_faults
+        }
+    }
+}
+if {$spare_flops == 0} {
+    fail "spares: $spare_count spare cells, none of them a flip-flop"
+} elseif {$spare_faults == 0} {
+    pass "spares: $spare_count spare cells, $spare_flops of them flip-flops with their clocks tied"
 }
 
 # Routing layers

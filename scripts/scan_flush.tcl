@@ -157,13 +157,19 @@ proc main {} {
         lappend lengths $notes_length($chain)
     }
 
-    # Every scan flip-flop of the netlist on one chain
+    # Every scan flip-flop of the netlist on one chain, the spare flip-flops aside
     set file [open $netlist]
     set scan_flops 0
     set plain_flops 0
+    set spare_flops 0
     while {[gets $file line] >= 0} {
         if {[regexp {^\s*(sg13g2_\w+)\s+\\?(\S+)} $line -> master name]} {
-            if {[string match sg13g2_sdf* $master]} {
+            if {[string match sg13g2_sdf* $master] && [string match spare_* $name]} {
+                incr spare_flops
+                if {[info exists chain_of($name)]} {
+                    fail "spare flip-flop $name is on chain $chain_of($name)"
+                }
+            } elseif {[string match sg13g2_sdf* $master]} {
                 incr scan_flops
                 if {![info exists chain_of($name)]} {
                     fail "scan flip-flop $name of the netlist is on no chain"
@@ -320,7 +326,7 @@ proc main {} {
     }
 
     set summary "16 chains, lengths [tcl::mathfunc::min {*}$lengths] to $max_length, $rows scan flip-flops\
-        ($plain_flops plain), $shift_edges shift edges in $seconds s"
+        ($plain_flops plain, $spare_flops spare), $shift_edges shift edges in $seconds s"
     if {$capture} {
         append summary ", capture: $captured_bits bits unloaded, [join $changed_in_group /] changed in groups 0/1/2/3"
     }

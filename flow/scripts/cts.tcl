@@ -1,7 +1,7 @@
 # Clock trees
 
 source $::env(FLOW_DIR)/scripts/load.tcl
-load_stage $::env(RESULTS)/3_3_place.odb
+load_stage $::env(RESULTS)/3_4_place.odb
 read_constraints
 set_wire_parasitics
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5

@@ -1,7 +1,7 @@
 # Electrical repair and detailed placement
 
 source $::env(FLOW_DIR)/scripts/load.tcl
-load_stage $::env(RESULTS)/3_2_stitch.odb
+load_stage $::env(RESULTS)/3_3_spares.odb
 
 # Shared tie cells
 # Synthesis leaves one tie-high for every register without a reset and every SRAM mask pin, about
@@ -134,4 +134,4 @@ if {$worst_fanout > $tie_fanout} {
     stage_error "a tie cell drives $worst_fanout loads"
 }
 
-write_db $::env(RESULTS)/3_3_place.odb
+write_db $::env(RESULTS)/3_4_place.odb

@@ -1,7 +1,7 @@
 # Timing and size at placement, in one mode at the slow corner
 
 source $::env(FLOW_DIR)/scripts/load.tcl
-load_stage $::env(RESULTS)/3_3_place.odb slow
+load_stage $::env(RESULTS)/3_4_place.odb slow
 read_constraints $::env(MODE)
 set_wire_parasitics
 estimate_parasitics -placement

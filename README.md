@@ -106,7 +106,7 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3, and the IHP S
 |---|---|
 | `bash .ci/run` | the test command: `make ci JOBS=8` after checking the tools |
 | `make ci` | `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and reset checks, and `signoff run --early` on the placed database |
-| `make place` | synthesis and our stages to `build/flow/3_3_place.odb`, with timing reports |
+| `make place` | synthesis and our stages to `build/flow/3_4_place.odb`, with timing reports |
 | `make final` | clock trees, repair per mode and corner, global and detailed routing, `build/flow/6_final.odb` |
 | `make gds` | the final GDS with seal ring and fill |
 | `make signoff` | everything from a clean checkout to GDS, the full sign-off run, a second run for power and IR with the shift workload, and the own checks; it exits non-zero while any of them fails (run G4: SIGNOFF FAIL, the clock-tree report FAIL, the other own checks PASS) |
