@@ -865,6 +865,59 @@ the south side.
 The macro placement script finds the macros by query and places them by these relations. The
 floorplan is judged at global placement and global route.
 
+Spare cells
+~~~~~~~~~~~
+
+The chip carries spare cells, so that a late fix can be made in the metal layers alone. The
+spare stage runs after the chains are stitched and before detailed placement. It places clusters
+of eleven cells, each with what a small logic fix needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - ``sg13g2_nand2_1``
+     - 2
+     - high
+   * - ``sg13g2_nor2_1``
+     - 2
+     - low
+   * - ``sg13g2_inv_1``
+     - 2
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - ``sg13g2_sdfrbpq_1``, the chains' scan flip-flop
+     - 1
+     - low, so it is held in reset with its clock low
+   * - ``sg13g2_tielo``
+     - 2
+     - none
+   * - ``sg13g2_tiehi``
+     - 1
+     - none
+
+Each tie cell drives at most eight inputs, the kit's fanout limit, and is free for a fix that
+needs a constant. With its clock tied, the spare flip-flop is no clock sink and stays off the
+chains. The count is about 1% of the routed chip's cells. Repair and the clock trees add about a
+fifth to the cells at stitching (25,540 there, 31,294 routed in G4), so the stage aims at 1.2%
+of its own cell count, which gives 28 clusters.
+
+The clusters stand on a square grid over the core. The rows are already cut around the macros,
+their halos and the keep-out, so a grid point counts only where the cluster's 37.9 um fits
+inside one row. The stage starts from the pitch that gives one point per cluster over the whole
+core and shrinks it in steps of 2% until enough points are left. On the G4 sources this is a
+7 x 7 grid at a pitch of 297 um, whose 29 usable points lie in the channels and strips: 29
+clusters and 319 cells, 4,157 um². The integration notes list them.
+
+The gates and ties are dont_touch, so repair does not resize, buffer or remove them. The
+flip-flops are left free, because a dont_touch flip-flop stops the clock tree builder. Detailed
+placement legalizes the clusters with the other cells, and moved no spare cell more than
+7.6 um. Utilization at placement went from 55.2% (G4) to 55.3%.
+
 Routing layers
 ~~~~~~~~~~~~~~
 

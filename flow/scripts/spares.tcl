@@ -137,8 +137,10 @@ foreach origin $origins {
             lappend spare_cells $inst
         }
     }
+    # A net never takes its tie cell's name: Yosys refuses a netlist in which a cell and a net
+    # share one, and sign-off reads the netlist with Yosys.
     dict for {tie loads} $cluster_ties {
-        set net [odb::dbNet_create $block ${prefix}_$tie]
+        set net [odb::dbNet_create $block ${prefix}_${tie}_net]
         [[dict get $insts $tie] findITerm [dict get $tie_output $tie]] connect $net
         foreach {cell pin} $loads {
             [[dict get $insts $cell] findITerm $pin] connect $net
