@@ -214,6 +214,16 @@ self-test controller also registers the raw outputs of the six fail-map macros, 
 registers are placed at the macros as well. They belong to group 3, so that group's tree reaches
 into both channels.
 
+The macros' Liberty allows 0.5952 ns of slew at every input at the slow corner, 1 ns at
+``BIST_EN`` and ``DLY``. The timing ECO holds each input but the clocks 0.1 ns under its limit
+on the extracted routes, because the detailed route after the last ECO round is not extracted
+before sign-off. On the databases of run G4, an input whose net and driver stayed the same rose
+by up to 0.074 ns from the round-one route to the final one (``B_DIN[3]`` of the column
+counters), so the margin covers one reroute. An input whose driver is more than 50 um away gets
+a buffer at the pin instead of a stronger driver. The scramble tables need it: one write-data
+register feeds the same ``A_DIN`` bit of both tables, whose pins are 277 um apart, and it is
+placed beside the Y table, so the X table's branch is about 280 um of wire.
+
 The macros ignore their functional ports while ``BIST_EN`` is high. Mode pins change only
 while ``rst_core_n`` is low, which meets the macros' rule of no access in the cycle before and
 after a change of ``BIST_EN``. Ring access to a memory is refused outside functional mode and

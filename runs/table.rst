@@ -223,3 +223,13 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - 0
      - 55.8%, 31,294 cells
      - `G4 <g4_release_pass.rst>`_
+   * - S11
+     - working tree of this record's commit
+     - ECO round two to the final database, on G4's round-one route
+     - 0.23 / 0.12 (own extraction)
+     - 0.0 / 0.0 (own extraction)
+     -
+     -
+     - 0 (router)
+     - 0 SRAM inputs within 0.1 ns of their slew limit, 0 antenna nets
+     - `SRAM slews and antennas <s11_sram_slews_and_antenna.rst>`_

@@ -3,39 +3,69 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 read_views
 read_db $::env(RESULTS)/$::env(STAGE_INPUT).odb
+set block [ord::get_db_block]
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Diodes and rerouting, three rounds at most
+proc diodes_per_net {block} {
+    set count [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL"} {
+            dict incr count [$net getName]
+        }
+    }
+    return $count
+}
+
+# Diodes and rerouting, round by round until none is needed
 # repair_antennas checks the whole design before it inserts anything and returns whether it
-# found a violation, so each round needs no check_antennas of its own. The check takes about ten
-# minutes here. The fillers come out first, since the diodes need free sites beside the gates,
-# and go back in before the router runs, as in the routing stage.
-for {set round 1} {$round <= 3} {incr round} {
+# found a violation, so a round that finds none has checked the last route. The fillers come out
+# first, since the diodes need free sites beside the gates, and go back in before the router runs.
+# In run G4 three rounds left net12542 with a 480 um Metal2 run into its gate, while its diodes
+# joined the net through a Metal3 jog and so never counted on Metal2. A net that needs a diode
+# again is therefore taken off and routed afresh with all its diodes. The rounds are limited,
+# and the stage fails on what is left after the last one.
+set antenna_rounds 6
+set found 1
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set before [diodes_per_net $block]
     remove_fillers
     set found [repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10]
     filler_placement $fillers
     global_connect
     check_placement -verbose
     if {!$found} {
+        puts "Antenna round $round: no violation"
         break
     }
+
+    set rerouted 0
+    dict for {name diodes} [diodes_per_net $block] {
+        if {![dict exists $before $name] || [dict get $before $name] == $diodes} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "Antenna round $round: nets with diodes from an earlier round taken off for a new route: $rerouted"
     detailed_route -output_drc $::env(RESULTS)/$::env(STAGE_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-# Remaining violations and diodes
-# A round that found nothing has just checked the design, so the check is repeated only after
-# the router has run.
+# Violations after the last round
+# Only a round that found nothing has checked the route it leaves.
 if {$found} {
-    check_antennas -report_file $::env(RESULTS)/$::env(STAGE_OUTPUT).rpt
-}
-set diodes 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-        incr diodes
+    tee -variable messages [list check_antennas -report_file $::env(RESULTS)/$::env(STAGE_OUTPUT).rpt]
+    if {![regexp {Found (\d+) net violations} $messages -> violations]} {
+        stage_error "check_antennas gave no count of violating nets"
+    }
+    if {$violations > 0} {
+        stage_error "$violations nets break an antenna rule after $antenna_rounds rounds, see $::env(RESULTS)/$::env(STAGE_OUTPUT).rpt"
     }
 }
-puts "Antenna diodes: $diodes"
+puts "Antenna diodes: [tcl::mathop::+ 0 {*}[dict values [diodes_per_net $block]]]"
 
 write_db $::env(RESULTS)/$::env(STAGE_OUTPUT).odb

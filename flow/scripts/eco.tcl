@@ -73,6 +73,95 @@ foreach mode {func mbist capture shift} {
     # had changed nets whose global routes are only redone at the end, stopped on a route that
     # reached one pin of two (RSZ-0074).
     if {$corner eq "slow" && $mode eq "func"} {
+        # SRAM inputs
+        # Every SRAM input but the clocks is held sram_slew_margin under its Liberty limit on the
+        # extracted routes, because the detailed route after the last round is not extracted
+        # before sign-off. A driver farther than sram_reach gets a buffer at the pins, so that the
+        # long wire ends on a standard-cell input (2.5 ns limit) and the pins' net stays short. A
+        # nearer driver is made stronger with the over-limit drivers below. The pins are read
+        # ahead of repair_design, since the nets that it changes carry only their estimate. In
+        # run G4 it gave A_DIN[10] of the X scramble table, at 0.6617 ns on the extracted route,
+        # a new sg13g2_buf_1 still 280 um away, and sign-off read 0.6656 ns.
+        proc pin_slew {iterm} {
+            set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            tee -variable report [list report_check_types -max_slew -net [[$iterm getNet] getName] -max_count 1000 \
+                -digits 4 -no_line_splits]
+            foreach line [split $report "\n"] {
+                if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> name limit slew] \
+                    && $name eq $pin_name} {
+                    return [list $limit $slew]
+                }
+            }
+            stage_error "no slew check for the SRAM input $pin_name"
+        }
+        set sram_slew_margin 0.1
+        set sram_reach 50.0
+        set dbu [$block getDbUnitsPerMicron]
+        set sram_pins {}
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                    lappend sram_pins $iterm
+                }
+            }
+        }
+        if {[llength $sram_pins] == 0} {
+            stage_error "no SRAM input pins found"
+        }
+        set over_pins [dict create]
+        foreach iterm $sram_pins {
+            lassign [pin_slew $iterm] limit slew
+            if {$slew > $limit - $sram_slew_margin} {
+                dict lappend over_pins [list [[$iterm getNet] getName] [[$iterm getInst] getName]] $iterm
+                puts [format "SRAM input %s/%s at %.4f ns, limit %.4f ns" [[$iterm getInst] getName] \
+                    [[$iterm getMTerm] getName] $slew $limit]
+            }
+        }
+
+        # One buffer per net and macro, at the mean position of its pins there
+        set drivers [dict create]
+        set sram_buffered 0
+        set sram_named [llength [get_cells -quiet sram_*]]
+        dict for {key iterms} $over_pins {
+            set net [$block findNet [lindex $key 0]]
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq ""} {
+                stage_error "no driver for the SRAM inputs on [$net getName]"
+            }
+            set x 0
+            set y 0
+            set pins {}
+            foreach iterm $iterms {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                incr x $pin_x
+                incr y $pin_y
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+            set x [expr {double($x) / [llength $iterms] / $dbu}]
+            set y [expr {double($y) / [llength $iterms] / $dbu}]
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set distance [expr {abs($x - double($driver_x) / $dbu) + abs($y - double($driver_y) / $dbu)}]
+            if {$distance <= $sram_reach} {
+                dict set drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] [$net getName]
+                puts [format "SRAM inputs on %s: driver %.0f um away, to be made stronger" [$net getName] $distance]
+                continue
+            }
+            set name sram_[expr {$sram_named + $sram_buffered}]_buffer
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] -buffer_name $name \
+                -net_name ${name}_net
+            puts [format "SRAM inputs on %s: driver %.0f um away, %d pins of %s buffered at the pins" [$net getName] \
+                $distance [llength $iterms] [lindex $key 1]]
+            incr sram_buffered
+        }
+        puts "SRAM inputs within [format %.2f $sram_slew_margin] ns of their limit: [dict size $over_pins] nets and macros,\
+            $sram_buffered buffered at the pins"
+
         repair_design -slew_margin 10 -cap_margin 10
 
         # Drivers of the over-limit pins
@@ -81,7 +170,6 @@ foreach mode {func mbist capture shift} {
         # Their drivers are made stronger here on the extracted routes. The pad pins' own limits
         # lie below any board load and are left to sign-off's pad entries.
         tee -variable report {report_check_types -max_slew -max_capacitance -violators -digits 4 -no_line_splits}
-        set drivers [dict create]
         foreach line [split $report "\n"] {
             if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> name]} {
                 continue
@@ -98,7 +186,7 @@ foreach mode {func mbist capture shift} {
                 dict set drivers [get_full_name $driver] [get_full_name $net]
             }
         }
-        puts "Over-limit nets: [dict size $drivers]"
+        puts "Drivers to strengthen: [dict size $drivers]"
 
         # Stronger drivers
         # A buffer is sized up in place. Any other driver gets a buffer beside it that takes over the
@@ -114,7 +202,6 @@ foreach mode {func mbist capture shift} {
                 puts "Sized up [$inst getName]: $master to [dict get $upsize $master] on $net_name"
                 continue
             }
-            set dbu [$block getDbUnitsPerMicron]
             lassign [$db_pin getAvgXY] found x y
             if {!$found} {
                 stage_error "no location for the pin $driver"
@@ -130,6 +217,22 @@ foreach mode {func mbist capture shift} {
             set buffer [sta::sta_to_db_inst $buffers]
             puts "Buffered $net_name after [$inst getName] ($master) with [$buffer getName]"
             incr added
+        }
+
+        # SRAM inputs after the repair
+        # New wires are estimated here, so this holds the sized drivers to the margin, and the
+        # extraction of the next round or sign-off holds the buffers at the pins.
+        set over 0
+        foreach iterm $sram_pins {
+            lassign [pin_slew $iterm] limit slew
+            if {$slew > $limit - $sram_slew_margin} {
+                puts [format "Error: SRAM input %s/%s still at %.4f ns, limit %.4f ns" [[$iterm getInst] getName] \
+                    [[$iterm getMTerm] getName] $slew $limit]
+                incr over
+            }
+        }
+        if {$over > 0} {
+            stage_error "$over SRAM inputs within [format %.2f $sram_slew_margin] ns of their slew limit"
         }
     }
     if {$corner eq "slow"} {
