@@ -140,6 +140,17 @@ extraction, and none is in S11. Across all 2,455 SRAM inputs whose net and drive
 on G4's round-one route and in its final database, the largest rise in slew was 0.074 ns
 (``B_DIN[3]`` of the column counters, 0.2127 to 0.2864 ns), the figure behind the 0.1 ns margin.
 
+Sign-off's two checks on this database (``signoff run signoff/ovada.toml -j 4 --only
+electrical,antenna -D final=build/flow/6_final.odb``) passed every item but the open-list rows,
+which now have nothing under them::
+
+    FAIL  antenna      1 of 2 items passed, 31 s
+            fail pending/*: nothing fails under the pending row ovada:antenna: remove the row
+    FAIL  electrical   37 of 38 items passed, 99 s
+            fail pending/*: nothing fails under the pending row ovada:electrical: remove the row
+
+The rows stay until a full pass confirms this.
+
 Each new failure path was run once on a bad input. The antenna stage with its round limit set to
 0, in a scratch copy of the script, on G4's ``5_10_eco2_route``::
 
@@ -163,7 +174,7 @@ pass the first round will also buffer these pins, and the second round then sees
 extracted. ``5_8_eco2_typ`` and ``5_9_eco2_fast`` ran with the script before SRAM clock pins were
 excluded from the margin, which changes only the slow session, and no clock pin was within the
 margin there. Hold at the fast corner, the mbist and shift modes, the GDS, DRC, LVS and IR drop
-were not run on the new database, and neither was the full sign-off. Why the antenna stage
+were not run on the new database, and of sign-off only the electrical and antenna checks ran. Why the antenna stage
 needed rounds 3 to 5 for one net each is not known, and the rule that routes a repeat net afresh
 never fired, so it is untested. The placement of the scramble tables' write-data registers, the
 root of the long branches, is unchanged. A fix there belongs in the placement stage, whose rerun
