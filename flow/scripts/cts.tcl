@@ -153,6 +153,64 @@ proc region_of {iterm} {
     return "b${band}c${column}"
 }
 
+# Clock mux copies
+# A clock mux whose registers lie on both sides of a macro gets one copy per region, each clocking
+# the registers there and fed by a gate clone beside it, so that the macro is crossed only by the
+# trunk. Placement parasitics take a straight wire over the macro where the router goes round it,
+# so the balance below cannot see the detour. In G4 the ring clock mux's tree crossed the column
+# counters' SRAM, its nets were routed up to three times their spread, and its latest register
+# came 0.44 ns later after extraction than at this stage. A copy's name ends in the original's,
+# so that the scan group trace finds it.
+proc macro_between {iterms} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set above 0
+        set below 0
+        foreach iterm $iterms {
+            lassign [pin_centre [list $iterm]] x y
+            if {$x < [$box xMin] || $x > [$box xMax]} continue
+            if {$y > [$box yMax]} {
+                set above 1
+            } elseif {$y < [$box yMin]} {
+                set below 1
+            }
+        }
+        if {$above && $below} {
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+
+foreach inst [$block getInsts] {
+    if {![string match *_clock_mux* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set sinks [lsearch -all -inline -exact -not [[$output getNet] getITerms] $output]
+    set macro [macro_between $sinks]
+    if {$macro eq ""} continue
+    set regions [dict create]
+    foreach sink $sinks {
+        dict lappend regions [region_of $sink] $sink
+    }
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {region iterms} $regions {list $region [llength $iterms]}]]] 0]
+    dict for {region iterms} $regions {
+        if {$region eq $largest} continue
+        set name [regsub {[^.]+\.[^.]+$} [$inst getName] "${region}_&"]
+        set copy [place_new [[$inst getMaster] getName] $name {*}[pin_centre $iterms]]
+        foreach pin {A0 A1 S} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [clock_net "${name}_clock"]
+        [$copy findITerm X] connect $net
+        foreach iterm $iterms {
+            move_load $iterm $net
+        }
+    }
+    puts "[$inst getName]: registers on both sides of $macro, one copy in each of [dict keys $regions]"
+}
+
 # Clock muxes
 # Each clock mux stands at the centre of the registers it clocks, so that its tree starts there.
 foreach inst [$block getInsts] {
@@ -315,18 +373,24 @@ set pat_repeater [place_new $trunk_master pat_clk_tap_repeater $spine_x [expr {(
 move_load [$pat_gate findITerm CLK] [[$pat_repeater findITerm X] getNet]
 
 # Receive and ring clock pads
-# Each drives its clock mux, which stands with the registers it clocks, through a buffer beside the
-# pad rather than over the whole wire from the pad cell.
+# Each drives its clock mux and the mux's copies, which stand with the registers they clock,
+# through a buffer beside the pad rather than over the whole wire from the pad cell.
+set pad_inputs [dict create]
 foreach inst [$block getInsts] {
-    if {![string match *_clock_mux* [$inst getName]]} continue
-    set input [$inst findITerm A0]
-    set pad_output [[$input getNet] getFirstOutput]
+    if {[string match *_clock_mux* [$inst getName]]} {
+        dict lappend pad_inputs [[$inst findITerm A0] getNet] [$inst findITerm A0]
+    }
+}
+dict for {source inputs} $pad_inputs {
+    set pad_output [$source getFirstOutput]
     lassign [pin_centre [list $pad_output]] x y
     set buffer [place_new $trunk_master "[[$pad_output getInst] getName]_driver" $x $y]
     set net [clock_net "[[$pad_output getInst] getName]_clock"]
-    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
-    move_load $input $net
+    foreach input $inputs {
+        move_load $input $net
+    }
 }
 
 # Local trees
