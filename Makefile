@@ -171,7 +171,7 @@ fifo-latency:
 # Clock trees in func (domains) and shift (groups), one corner and mode per session
 clock-tree-check:
 	@mkdir -p $(CHECK_DIR)
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in func shift capture; do for corner in slow fast; do \
 	    $(CHECK_ENV) $(CHECK_SPEF) MODE=$$mode CORNER=$$corner $(CHECK_RUN) scripts/clock_tree_report.tcl \
 	        > $(CHECK_DIR)/clock_tree_$${mode}_$$corner.rpt 2>&1 || status=1; \
 	    tail -1 $(CHECK_DIR)/clock_tree_$${mode}_$$corner.rpt; done; done; exit $${status:-0}

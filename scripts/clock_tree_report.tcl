@@ -17,6 +17,11 @@ set mode $::env(MODE)
 if {$corner ni {slow fast}} {
     give_up "CORNER must be slow or fast, not $corner"
 }
+set expected_clocks [dict create func {clk_core clk_rx ring_clk} mbist {clk_core clk_rx ring_clk} \
+    shift {clk_core clk_grp0 clk_grp1 clk_grp2 clk_grp3} capture {clk_core}]
+if {![dict exists $expected_clocks $mode]} {
+    give_up "MODE must be one of [dict keys $expected_clocks], not $mode"
+}
 if {![file exists $::env(ODB)]} {
     give_up "no database $::env(ODB)"
 }
@@ -100,7 +105,36 @@ foreach pin [get_pins -of_objects $macros] {
 }
 set macro_pin_names [lmap pin [get_pins -of_objects $macros -filter "is_clock == 1"] {get_full_name $pin}]
 
+# Shift group of a sink in capture, where every group runs on clk_core: the group gate or gate
+# clone above it. The trace climbs through the tree's buffers and delay cells, the lower gates and
+# the clock muxes, whose scan input is selected in scan mode.
+proc shift_group {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[regexp {u_grp_gate([0-3])\.u_icg$} [$inst getName] -> group]} {
+            return $group
+        }
+        switch -glob [[$inst getMaster] getName] {
+            sg13g2_*gcp* { set iterm [$inst findITerm CLK] }
+            sg13g2_mux2* { set iterm [$inst findITerm A1] }
+            sg13g2_buf* - sg13g2_dly* - sg13g2_inv* { set iterm [$inst findITerm A] }
+            default { return "" }
+        }
+    }
+    return ""
+}
+
 set latencies {}
+set group_latencies {}
 set unclocked {}
 foreach pin $sinks {
     set found [rising_latencies $pin]
@@ -112,7 +146,14 @@ foreach pin $sinks {
         if {![dict exists $sides min] || ![dict exists $sides max]} {
             give_up "clock $clock has only one of its early and late arrivals at [get_full_name $pin]"
         }
-        dict lappend latencies $clock [list [get_full_name $pin] [dict get $sides min] [dict get $sides max]]
+        set row [list [get_full_name $pin] [dict get $sides min] [dict get $sides max]]
+        dict lappend latencies $clock $row
+        if {$mode eq "capture" && $clock eq "clk_core"} {
+            set group [shift_group $pin]
+            if {$group ne ""} {
+                dict lappend group_latencies $group $row
+            }
+        }
     }
 }
 
@@ -129,8 +170,10 @@ set worst_insertion 0.0
 set worst_skew 0.0
 puts [format "%-10s %-14s %6s %9s %9s %9s %10s %10s  %s" clock group sinks "min (ns)" "mean" "max" \
     "skew late" "skew early" result]
-foreach clock [lsort [dict keys $latencies]] {
-    set rows [dict get $latencies $clock]
+
+# One row of the table, judged against the limits
+proc judge {clock group rows} {
+    global failures worst_insertion worst_skew insertion_limit skew_limit
     set early [lmap row $rows {lindex $row 1}]
     set late [lmap row $rows {lindex $row 2}]
     set insertion [tcl::mathfunc::max {*}$late]
@@ -139,21 +182,17 @@ foreach clock [lsort [dict keys $latencies]] {
     set skew [expr {max($late_spread, $early_spread)}]
     set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
     set result pass
+    set label [expr {$group eq "domain" ? $clock : "$clock $group"}]
     if {$insertion > $insertion_limit} {
         set result fail
-        lappend failures [format "%s insertion %.3f ns" $clock $insertion]
+        lappend failures [format "%s insertion %.3f ns" $label $insertion]
     }
     if {$skew > $skew_limit} {
         set result fail
-        lappend failures [format "%s skew %.3f ns" $clock $skew]
+        lappend failures [format "%s skew %.3f ns" $label $skew]
     }
     set worst_insertion [expr {max($worst_insertion, $insertion)}]
     set worst_skew [expr {max($worst_skew, $skew)}]
-    if {[regexp {^clk_grp(\d)$} $clock -> number]} {
-        set group "shift group $number"
-    } else {
-        set group domain
-    }
     puts [format "%-10s %-14s %6d %9.3f %9.3f %9.3f %10.3f %10.3f  %s" $clock $group [llength $rows] \
         [tcl::mathfunc::min {*}$late] $mean $insertion $late_spread $early_spread $result]
     set sorted [lsort -real -index 2 $rows]
@@ -161,6 +200,35 @@ foreach clock [lsort [dict keys $latencies]] {
     set earliest [lindex $sorted 0]
     puts [format "%-25s latest %.3f ns at %s" "" [lindex $latest 2] [lindex $latest 0]]
     puts [format "%-25s earliest %.3f ns at %s" "" [lindex $earliest 2] [lindex $earliest 0]]
+}
+
+foreach clock [lsort [dict keys $latencies]] {
+    if {[regexp {^clk_grp(\d)$} $clock -> number]} {
+        set group "shift group $number"
+    } else {
+        set group domain
+    }
+    judge $clock $group [dict get $latencies $clock]
+}
+
+# Shift groups in capture, each a part of the clk_core domain
+if {$mode eq "capture"} {
+    foreach group {0 1 2 3} {
+        if {![dict exists $group_latencies $group]} {
+            give_up "no clk_core sink below a group $group gate in capture"
+        }
+        judge clk_core "shift group $group" [dict get $group_latencies $group]
+    }
+    set grouped [tcl::mathop::+ {*}[lmap {group rows} $group_latencies {llength $rows}]]
+    puts ""
+    puts "[expr {[llength [dict get $latencies clk_core]] - $grouped}] clk_core sinks below no group gate"
+}
+
+# Every clock of the mode must reach its sinks
+foreach clock [dict get $expected_clocks $mode] {
+    if {![dict exists $latencies $clock]} {
+        give_up "clock $clock reaches no sink in $mode"
+    }
 }
 if {![dict size $latencies]} {
     give_up "no clock reaches any sink"
