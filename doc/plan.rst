@@ -280,7 +280,10 @@ and an unknown phase. Its pad is the south pad nearest the west side, and its tr
 because it drives only the capture registers and the FIFO write side in the west strip above
 the keep-out. ``ring_clk`` drives only the ring's frame, request and response registers. Each of
 the two pads drives a buffer beside it, and the clock mux of its domain stands at the centre of
-the registers it clocks.
+the registers it clocks. Where a mux's registers lie on both sides of a macro, the flow places
+one copy of the mux in each region, so that no local tree crosses the macro. The ring's
+registers sit above and below the column counters' SRAM, so the ring clock mux has two copies
+(run S10).
 
 In scan mode ``clk_rx`` and ``ring_clk`` are replaced by the group clock of their region
 (``clk_grp[0]`` for the receive side, ``clk_grp[3]`` for the ring) through the clock muxes
