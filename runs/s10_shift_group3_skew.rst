@@ -286,6 +286,47 @@ the global routes of 5_1 the fix gives setup -0.79 ns, TNS -5.51 ns and hold 0.1
 corner (baseline -0.82, -7.00 and -0.06 ns), and the report gives shift group 3 0.307 ns and
 the ring domain 0.185 ns (baseline 1.129 and 0.871 ns), with no overflow in either.
 
+The fixed database was also routed in detail (5_2, three threads, no violations) and extracted
+as the ECO stages extract it, with the kit's OpenRCX rules scaled for each corner. G4's own
+``5_2_route.odb`` (eight threads) was extracted the same way. G4's figures at this point lie
+close to its final ones (group 3 0.703 ns, func 2.884 and 0.492 ns, at the slow corner).
+
+.. list-table:: Detailed routes, slow corner, insertion then skew in ns
+   :header-rows: 1
+
+   * - Mode and clock
+     - G4 ``5_2_route``
+     - Fix ``5_2_route``
+   * - func ``clk_core``
+     - 2.884, 0.492
+     - 2.923, 0.519
+   * - func ``ring_clk``
+     - 2.290, 0.371
+     - 1.900, 0.278
+   * - shift group 0
+     - 2.878, 0.416
+     - 2.909, 0.427
+   * - shift group 1
+     - 2.882, 0.333
+     - 2.923, 0.346
+   * - shift group 2
+     - 2.884, 0.330
+     - 2.913, 0.345
+   * - shift group 3
+     - 3.254, 0.703
+     - 2.921, 0.342
+   * - capture ``clk_core``
+     - 3.254, 0.792
+     - 2.923, 0.441
+
+At the fast corner the fix gives 0.218, 0.124, 0.128 and 0.147 ns for the four groups (G4 0.391
+ns for group 3), 0.223 ns in capture and 1.337 and 0.258 ns in func. Every flip-flop of the fixed
+tree comes 0.03 to 0.04 ns later than in G4, which puts func 0.013 ns over G4's final insertion
+of 2.910 ns and 0.027 ns over its skew at this point. On the latest functional path
+(``g_entry[27].stored[41]``) the difference is in the trunk, not in the ring's branch. The north
+band node's net, with the same spread of 1,946 um in both, has 0.360 pF of extracted capacitance
+against 0.321 pF in G4, and each later stage is a few picoseconds slower.
+
 The report now covers capture: every sink on ``clk_core`` is traced to the group gate or gate
 clone above it, and each group gets its own row, judged like the domain. A mode whose clocks
 reach no sink, or a group in capture with no sink, fails the report. On a copy of the fixed
@@ -297,8 +338,11 @@ on shift and capture at the slow corner with the lines quoted above, and passes 
 Unchecked
 ---------
 
-These are clock-tree-stage figures on estimated parasitics. The fix has not been through
-detailed routing, the ECO rounds or sign-off's extraction, and the final figures will come from
-the next release run. The own report at the clock-tree stage still uses the placement estimate,
+These are clock-tree-stage figures on estimated parasitics, and detailed-route figures on the
+flow's own extraction before the ECO rounds. The fix has not been through the ECO rounds or
+sign-off's extraction, and the final figures will come from the next release run. The later
+functional insertion and skew of the routed fix sit in one trunk net that the change does not
+touch, but the two routes ran at different thread counts, so whether this is route variation or
+an effect of the new nets on their neighbours is not settled. The own report at the clock-tree stage still uses the placement estimate,
 which cannot see a route round a macro. The copies were not run through sign-off's equivalence
 and clock-domain checks.

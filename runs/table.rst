@@ -225,11 +225,11 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - `G4 <g4_release_pass.rst>`_
    * - S10
      - ac0f97e, 9fecfc5
-     - global routing on G4's placement
+     - detailed route from G4's placement
      - -0.79 (func, global routes)
      - -5.51 (func, global routes)
      - 0.10 (slow, global routes)
      - 0
-     -
-     - shift group 3 skew 0.29 ns at the clock-tree stage (global routes)
+     - 0 (router)
+     - shift group 3 skew 0.34 ns on the detailed route (flow's extraction)
      - `Shift group 3 skew <s10_shift_group3_skew.rst>`_
