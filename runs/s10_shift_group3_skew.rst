@@ -325,7 +325,12 @@ tree comes 0.03 to 0.04 ns later than in G4, which puts func 0.013 ns over G4's 
 of 2.910 ns and 0.027 ns over its skew at this point. On the latest functional path
 (``g_entry[27].stored[41]``) the difference is in the trunk, not in the ring's branch. The north
 band node's net, with the same spread of 1,946 um in both, has 0.360 pF of extracted capacitance
-against 0.321 pF in G4, and each later stage is a few picoseconds slower.
+against 0.321 pF in G4, and each later stage is a few picoseconds slower. The baseline's own
+database, routed at four threads, gives G4's figures exactly (func 2.884 and 0.492 ns, group 3
+0.703 ns), so the detailed route does not vary with the thread count, and the longer trunk route
+most likely follows from the new nets of the fix. The functional tree thus misses G4's final
+insertion and skew by a small margin on this route, and the fix is not finished until that is
+recovered.
 
 The report now covers capture: every sink on ``clk_core`` is traced to the group gate or gate
 clone above it, and each group gets its own row, judged like the domain. A mode whose clocks
@@ -341,8 +346,8 @@ Unchecked
 These are clock-tree-stage figures on estimated parasitics, and detailed-route figures on the
 flow's own extraction before the ECO rounds. The fix has not been through the ECO rounds or
 sign-off's extraction, and the final figures will come from the next release run. The later
-functional insertion and skew of the routed fix sit in one trunk net that the change does not
-touch, but the two routes ran at different thread counts, so whether this is route variation or
-an effect of the new nets on their neighbours is not settled. The own report at the clock-tree stage still uses the placement estimate,
+functional insertion (2.923 ns) and skew (0.519 ns) of the routed fix sit in one trunk net that
+the change does not touch, and how the new nets lengthen its route was not traced. The fix was
+routed at three threads and the baseline at four. The own report at the clock-tree stage still uses the placement estimate,
 which cannot see a route round a macro. The copies were not run through sign-off's equivalence
 and clock-domain checks.
