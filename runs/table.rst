@@ -223,6 +223,16 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - 0
      - 55.8%, 31,294 cells
      - `G4 <g4_release_pass.rst>`_
+   * - S10
+     - ac0f97e, 9fecfc5
+     - detailed route from G4's placement
+     - -0.79 (func, global routes)
+     - -5.51 (func, global routes)
+     - 0.10 (slow, global routes)
+     - 0
+     - 0 (router)
+     - shift group 3 skew 0.34 ns on the detailed route (flow's extraction)
+     - `Shift group 3 skew <s10_shift_group3_skew.rst>`_
    * - S11
      - working tree of this record's commit
      - ECO round two to the final database, on G4's round-one route
