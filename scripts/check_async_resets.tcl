@@ -11,6 +11,7 @@ read_db $odb
 
 set allowed {*u_clocking?phase*}
 set tied 0
+set held 0
 set live {}
 foreach inst [[ord::get_db_block] getInsts] {
     set reset [$inst findITerm RESET_B]
@@ -24,12 +25,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     if {[llength [$net getBTerms]] == 0 && [llength $drivers] == 1 && [string match sg13g2_tiehi [lindex $drivers 0]]} {
         incr tied
+    } elseif {[llength [$net getBTerms]] == 0 && [llength $drivers] == 1
+              && [string match sg13g2_tielo [lindex $drivers 0]] && [string match spare_* [$inst getName]]} {
+        incr held
     } elseif {![string match $allowed [$inst getName]]} {
         lappend live [$inst getName]
     }
 }
 
 puts "Registers with RESET_B tied high: $tied"
+puts "Spare flip-flops held in reset by a tie cell: $held"
 if {$tied == 0 || [llength $live] > 0} {
     foreach name [lrange $live 0 9] {
         puts "  live asynchronous clear: $name"
