@@ -268,11 +268,30 @@ if {[sta::find_clock pat_clk] ne "NULL" && $mode ne "shift"} {
 # Unclocked sinks
 # In scan mode the SRAM wrappers hold their clock gates shut, so there a macro clock pin may have no
 # clock. A flip-flop must always have one.
+# A spare flip-flop has its clock tied low until an ECO uses it.
+proc tied_spare {pin_name} {
+    set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+    if {$inst eq "NULL" || ![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set drivers [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+    }]
+    return [expr {[llength $drivers] == 1 && [string match sg13g2_tie* [lindex $drivers 0]]}]
+}
+
 set stopped_macro_pins 0
+set tied_spares 0
 set unclocked_registers {}
 foreach name $unclocked {
     if {[lsearch -exact $macro_pin_names $name] >= 0 && $mode in {shift capture}} {
         incr stopped_macro_pins
+    } elseif {[tied_spare $name]} {
+        incr tied_spares
     } else {
         lappend unclocked_registers $name
     }
@@ -280,6 +299,10 @@ foreach name $unclocked {
 if {$stopped_macro_pins} {
     puts ""
     puts "$stopped_macro_pins macro clock pins have no clock in $mode, behind their closed wrapper gates"
+}
+if {$tied_spares} {
+    puts ""
+    puts "$tied_spares spare flip-flops with their clocks tied, not judged"
 }
 if {[llength $unclocked_registers]} {
     puts ""
