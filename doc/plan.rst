@@ -721,7 +721,7 @@ Size in cells
 ~~~~~~~~~~~~~
 
 With ``DELAY_DEPTH`` at 48, the top of its range, synthesis gives 23,707 standard cells and the
-routed chip 31,294 (G4; 31,264 in G3). Both count every standard cell, with pads, pad fillers, filler cells and
+routed chip 31,619 in G6, 319 of them spare cells (31,294 in G4). Both count every standard cell, with pads, pad fillers, filler cells and
 macros left out: the synthesis figure from the synthesis statistics, the routed one from the
 final DEF.
 
@@ -759,7 +759,7 @@ final DEF.
 The logic is the same in both. The flow adds the clock trees and their gate clones, repair
 buffers, the delay cells of the clock balance, the hold repair and the scan-in branches, tie
 cells placed near their loads, and the antenna diodes. The
-routed cells cover 608,648 um², and with the macros they fill 55.8% of the core (G3 sign-off).
+routed cells cover 612,509 um², and with the macros they fill 55.8% of the core (G6 sign-off).
 The requirements' figure of about 30,000 cells is an estimate. No logic was added to reach it and
 none was cut.
 
@@ -900,7 +900,7 @@ floorplan is judged at global placement and global route.
 Placement by unit
 ~~~~~~~~~~~~~~~~~
 
-The picture shows the placed database of run G4 with every standard cell coloured by its unit,
+The picture shows the placed database of run G6 with every standard cell coloured by its unit,
 beside the routed chip in the README. Synthesis flattens the hierarchy, so only the registers
 and clock gates keep their unit in their instance names (5,184 of the 29,060 cells). Every other
 cell is given the unit that most of its neighbours on signal nets have, repeated until nothing
@@ -909,8 +909,13 @@ unit. ``make records`` draws the picture (``scripts/unit_picture.tcl`` and
 ``scripts/unit_picture.py``).
 
 .. image:: ../runs/placement.png
-   :alt: Placed cells of run G4 coloured by unit
+   :alt: Placed cells of run G6 coloured by unit
 
+The table and the comparison below were made on the placed database of G4, before the spare
+cells and the bond-pad load, and were not repeated on G6. In G6, of 29,437 cells, 449 end
+without a unit, and the counts moved most for the ring (1,416 against 1,269), the output
+registers (393 against 326) and the topology logic (485 against 561). The picture shows the
+same arrangement of the units.
 The table gives where each unit's cells stand, as the 10th to 90th percentile of their centres
 in um from the core's southwest corner. In G4 the fail channel spans y = 385 to 627, the row and
 column counters 1,055 to 1,440, channel 2 1,440 to 1,682 and the top macro row 1,682 to 2,019.
@@ -1230,8 +1235,8 @@ The grid was planned for 120 mA of core current (about 145 mW), an estimate made
 power was measured. The SRAMs account for about 40 mW of that, from the kit's typical-corner
 access energies (48 pJ a read and 59 pJ a write on a 2P 1024x32 port, 26 pJ a read of a 1P
 1024x16), with a read and a write on three fail-map macros and a read of each of the four tables
-every cycle. G4 measured 129.1 mW over the functional march, 85.5 mW of it in the pad cells and
-43.5 mW in the core, and 74.6 mW over a full load of random fill in shift (25.1 mW in the core),
+every cycle. G6 measured 129.5 mW over the functional march, 86.2 mW of it in the pad cells and
+43.3 mW in the core, and 74.9 mW over a full load of random fill in shift (25.1 mW in the core),
 at the typical corner. The planning current is about three times what the core draws.
 
 .. list-table::
@@ -1253,8 +1258,8 @@ at the typical corner. The planning current is about three times what the core d
    * - Total, 1.6% of 1.2 V
      - 19.2
 
-The sign-off IR check measured 4.25 mV on VDD and 3.41 mV on VSS for the whole path over the
-functional march, and 3.06 mV on the worse rail over the shift load (G4), under a quarter of the
+The sign-off IR check measured 4.18 mV on VDD and 3.40 mV on VSS for the whole path over the
+functional march, and 3.16 mV on the worse rail over the shift load (G6), under a quarter of the
 budget.
 
 Core ring and pad connections

@@ -1,5 +1,5 @@
-Mutants (M1 to M5)
-==================
+Mutants (M1 to M5, G6)
+======================
 
 M1 to M3 ran ``signoff run --only mutants`` on the RTL with the ten-run bench and stayed at 25 of
 30 over all modules, one short of the 85% bar. M4 ran
@@ -42,6 +42,11 @@ and 100% of branches (422 of 422).
      - 19; control 100
    * - M5
      - SRAM models report a clock edge with every enable low
+     - 30 of 30
+     - 19 of 20
+     - control 100
+   * - G6
+     - none (sign-off run G6, release 1.0, on the draw of M5)
      - 30 of 30
      - 19 of 20
      - control 100
@@ -157,3 +162,6 @@ hand against G4's final netlist, as sign-off's gate-level build does but with th
 eight runs passed: shift and mbist from all ones and from a random start, ring from both,
 resets from a random start and reset_random from all ones. Workload, patterns, failmap, rx_loss
 and mbist_fault were not run on a netlist, and the synthesized netlist not at all.
+
+Sign-off's gatesim check of run G6 then ran the whole bench with the new model check on the
+synthesized and the final netlist, from four starting states each, and passed all 20 items.

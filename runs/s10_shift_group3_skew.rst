@@ -351,3 +351,13 @@ the change does not touch, and how the new nets lengthen its route was not trace
 routed at three threads and the baseline at four. The own report at the clock-tree stage still uses the placement estimate,
 which cannot see a route round a macro. The copies were not run through sign-off's equivalence
 and clock-domain checks.
+
+Release run G6
+--------------
+
+On the final database of G6, with sign-off's slow SPEF, the own report gives shift group 3 a
+skew of 0.271 ns (latest sink at 2.951 ns), against 0.682 ns in G4. The worst group in shift and
+in capture is group 0 at 0.403 ns, and the shift insertion is 2.990 ns. The functional tree
+came out 0.08 ns later than in G4 (insertion 2.990 ns against 2.91 ns, skew 0.515 ns against
+0.49 ns), within the limits but worse, as the routed trial here had shown on a smaller scale.
+Its latest sink is a delay-line register, and the cause was not traced (run record G6).

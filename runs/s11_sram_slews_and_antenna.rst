@@ -179,3 +179,13 @@ needed rounds 3 to 5 for one net each is not known, and the rule that routes a r
 never fired, so it is untested. The placement of the scramble tables' write-data registers, the
 root of the long branches, is unchanged. A fix there belongs in the placement stage, whose rerun
 costs the whole flow.
+
+Release run G6
+--------------
+
+In G6 the first ECO round found 10 SRAM nets within 0.1 ns of their limit and buffered 8 of
+them at the pins, and the second round found none. Sign-off reported no slew or capacitance
+pin over its limit. The antenna stage found 25 and then 2 violations, inserted 239 diodes in
+all, and sign-off's antenna check found no net. The stage did not stop after its third round,
+where the check found nothing, because ``repair_antennas`` returned true there as well. It ran
+all six rounds and passed on ``check_antennas`` (run record G6).

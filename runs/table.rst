@@ -2,7 +2,7 @@ Runs
 ====
 
 Mutant runs are recorded in `Mutants <mutants.rst>`_. ``signoff.csv`` holds the main figures
-of run G4, written by ``make signoff`` (``signoff run --record``), against which later runs are
+of run G6, written by ``make signoff`` (``signoff run --record``), against which later runs are
 compared.
 
 Figures at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty. Up to
@@ -234,7 +234,7 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - shift group 3 skew 0.34 ns on the detailed route (flow's extraction)
      - `Shift group 3 skew <s10_shift_group3_skew.rst>`_
    * - S11
-     - working tree of this record's commit
+     - 726f354
      - ECO round two to the final database, on G4's round-one route
      - 0.23 / 0.12 (own extraction)
      - 0.0 / 0.0 (own extraction)
@@ -243,3 +243,33 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - 0 (router)
      - 0 SRAM inputs within 0.1 ns of their slew limit, 0 antenna nets
      - `SRAM slews and antennas <s11_sram_slews_and_antenna.rst>`_
+   * - S12
+     - e1a3e34
+     - analysis of G4's final database with sign-off's SPEF and the bond pads on every port
+     - 0.22 / 0.07 (own STA)
+     -
+     -
+     -
+     -
+     - 73 port and analog pad drivers without parasitics
+     - `Unannotated drivers <s12_unannotated_drivers.rst>`_
+   * - G5
+     - 9de114c
+     - GDS, sign-off, own checks, hand-off
+     - 0.20 / 0.20
+     - 0.0 / 0.0
+     - 0.04 / 0.05
+     - 0
+     - 0
+     - 55.8%, 31,619 cells
+     - `Release 1.0 <g6_release.rst>`_
+   * - G6
+     - 9eeaf73
+     - GDS, sign-off, own checks, hand-off, release
+     - 0.20 / 0.20
+     - 0.0 / 0.0
+     - 0.04 / 0.05
+     - 0
+     - 0
+     - 55.8%, 31,619 cells
+     - `Release 1.0 <g6_release.rst>`_
