@@ -146,7 +146,7 @@ CHECK_RUN := openroad -exit -no_splash -threads 2
 MBIST_JOBS ?= 2
 
 .PHONY: gds handoff own-checks layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check scanin-hold-check \
-    hold-buffer-check
+    hold-buffer-check row-fill-check
 
 layer-check:
 	@mkdir -p $(CHECK_DIR)
@@ -192,9 +192,14 @@ hold-buffer-check:
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_ENV) $(CHECK_RUN) scripts/hold_buffers.tcl | tee $(CHECK_DIR)/hold_buffers.rpt
 
+row-fill-check:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) $(CHECK_RUN) scripts/check_rows.tcl > $(CHECK_DIR)/rows.rpt 2>&1 || { tail -12 $(CHECK_DIR)/rows.rpt; exit 1; }
+	tail -n 2 $(CHECK_DIR)/rows.rpt
+
 own-checks:
 	status=0; for check in floorplan-check layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check \
-	    scanin-hold-check hold-buffer-check; do \
+	    scanin-hold-check hold-buffer-check row-fill-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; exit $$status
 

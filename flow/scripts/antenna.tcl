@@ -21,26 +21,29 @@ proc diodes_per_net {block} {
 }
 
 # Diodes and rerouting, round by round until none is needed
-# repair_antennas checks the whole design before it inserts anything and returns whether it
-# found a violation, so a round that finds none has checked the last route. The fillers come out
-# first, since the diodes need free sites beside the gates, and go back in before the router runs.
-# In run G4 three rounds left net12542 with a 480 um Metal2 run into its gate, while its diodes
-# joined the net through a Metal3 jog and so never counted on Metal2. A net that needs a diode
-# again is therefore taken off and routed afresh with all its diodes. The rounds are limited,
-# and the stage fails on what is left after the last one.
+# Each round ends on the router's own count (GRT-0012), since repair_antennas returns true even
+# after a check that found nothing. The fillers come out once, because the diodes need free sites
+# beside the gates, and go back in once after the last round: a second filler_placement after
+# remove_fillers in one session can place nothing while its grid still holds the old fillers, which
+# left a clean-checkout rebuild of release 1.0 with empty rows. In run G4 three rounds left
+# net12542 with a 480 um Metal2 run into its gate, while its diodes joined the net through a Metal3
+# jog and so never counted on Metal2. A net that needs a diode again is therefore taken off and
+# routed afresh with all its diodes. The rounds are limited, and the stage fails on what is left
+# after the last one.
 set antenna_rounds 6
-set found 1
+set found -1
+remove_fillers
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set before [diodes_per_net $block]
-    remove_fillers
-    set found [repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10]
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-    if {!$found} {
-        puts "Antenna round $round: no violation"
+    tee -variable messages {repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10}
+    if {![regexp {GRT-0012\] Found (\d+) antenna violations} $messages -> found]} {
+        stage_error "repair_antennas gave no count of violations in round $round"
+    }
+    puts "Antenna round $round: $found violations"
+    if {$found == 0} {
         break
     }
+    check_placement -verbose
 
     set rerouted 0
     dict for {name diodes} [diodes_per_net $block] {
@@ -57,7 +60,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 
 # Violations after the last round
 # Only a round that found nothing has checked the route it leaves.
-if {$found} {
+if {$found != 0} {
     tee -variable messages [list check_antennas -report_file $::env(RESULTS)/$::env(STAGE_OUTPUT).rpt]
     if {![regexp {Found (\d+) net violations} $messages -> violations]} {
         stage_error "check_antennas gave no count of violating nets"
@@ -66,6 +69,13 @@ if {$found} {
         stage_error "$violations nets break an antenna rule after $antenna_rounds rounds, see $::env(RESULTS)/$::env(STAGE_OUTPUT).rpt"
     }
 }
+# Fillers once, after the last route
+# They have only the supply rails on Metal1, which the rows' own rails already cover.
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_rows_filled
+
 puts "Antenna diodes: [tcl::mathop::+ 0 {*}[dict values [diodes_per_net $block]]]"
 
 write_db $::env(RESULTS)/$::env(STAGE_OUTPUT).odb

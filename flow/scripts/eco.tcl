@@ -27,8 +27,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The fillers come out in the slow session and go back in at the next detailed route, where the
+# rows are checked. A filler left here would block repair, so every session checks that none is.
 if {$corner eq "slow"} {
     remove_fillers
+}
+if {[set left [filler_count]] > 0} {
+    stage_error "$left filler cells are still placed"
 }
 global_route -start_incremental
 set ::clock_tree_built 1

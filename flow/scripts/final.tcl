@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 read_views
 read_db $::env(RESULTS)/5_11_antenna.odb
+check_rows_filled
 
 write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def

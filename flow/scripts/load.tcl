@@ -131,3 +131,85 @@ proc set_wire_parasitics {} {
     set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.8E-04
     set_wire_rc -clock -layer Metal4
 }
+
+# Fillers in the database
+proc filler_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Rows filled edge to edge
+# Every row must hold cells and fillers whose widths add up to the row's length. A filler
+# placement can silently place nothing (DPL-0001 with a count of 0 when the detailed placer's grid
+# still holds the fillers that remove_fillers took out), and a row with gaps gives NWell and pSD
+# notches and low Activ and GatPoly density in the GDS. The stage stops on any such row.
+proc check_rows_filled {} {
+    set block [ord::get_db_block]
+    set rows_at [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$row getName]]
+    }
+
+    set filled [dict create]
+    set fillers 0
+    set stray 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore]} continue
+        if {![$inst isPlaced]} {
+            incr stray
+            continue
+        }
+        set box [$inst getBBox]
+        set y [$box yMin]
+        set x [$box xMin]
+        set home ""
+        if {[dict exists $rows_at $y]} {
+            foreach segment [dict get $rows_at $y] {
+                lassign $segment low high name
+                if {$x >= $low && [$box xMax] <= $high} {
+                    set home $name
+                    break
+                }
+            }
+        }
+        if {$home eq ""} {
+            incr stray
+            continue
+        }
+        dict incr filled $home [$master getWidth]
+        if {[string match sg13g2_fill_* [$master getName]]} {
+            incr fillers
+        }
+    }
+
+    set rows 0
+    set open_rows {}
+    set open_length 0
+    dict for {y segments} $rows_at {
+        foreach segment $segments {
+            lassign $segment low high name
+            incr rows
+            set used [expr {[dict exists $filled $name] ? [dict get $filled $name] : 0}]
+            if {$used != $high - $low} {
+                lappend open_rows [format "%s (%.2f of %.2f um)" $name \
+                    [ord::dbu_to_microns $used] [ord::dbu_to_microns [expr {$high - $low}]]]
+                incr open_length [expr {$high - $low - $used}]
+            }
+        }
+    }
+    puts [format "Rows: %d, filled edge to edge %d, with gaps %d (%.2f um open); filler cells %d; cells outside every row %d" \
+        $rows [expr {$rows - [llength $open_rows]}] [llength $open_rows] [ord::dbu_to_microns $open_length] $fillers $stray]
+    if {[llength $open_rows] > 0 || $stray > 0} {
+        foreach row [lrange $open_rows 0 9] {
+            puts "  not filled: $row"
+        }
+        stage_error "[llength $open_rows] rows are not filled edge to edge and $stray cells lie outside every row"
+    }
+}

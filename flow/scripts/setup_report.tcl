@@ -47,9 +47,20 @@ if {abs($wns - $judged) > 0.0005} {
     stage_error [format "WNS %.4f ns differs from sign-off's %.4f ns" $wns $judged]
 }
 
+# Files are named from the repository's root, so that the record holds no path of the machine.
+# The paths are not normalized, since that would follow the build folder's link.
+set root [file dirname $::env(FLOW_DIR)]
+proc repository_path {root path} {
+    set path [file join [pwd] $path]
+    if {[string first $root/ $path] != 0} {
+        stage_error "$path lies outside the repository $root"
+    }
+    return [string range $path [string length $root/] end]
+}
+
 puts "Setup, mode $mode, slow corner (1.08 V, 125 C)"
-puts "Source: an OpenSTA session of flow/scripts/setup_report.tcl on $::env(ODB)"
-puts "with sign-off's SPEF $spef ($unannotated drivers unannotated)"
+puts "Source: an OpenSTA session of flow/scripts/setup_report.tcl on [repository_path $root $::env(ODB)]"
+puts "with sign-off's SPEF [repository_path $root $spef] ($unannotated drivers unannotated)"
 puts "and the $mode constraints of flow/constraints/ovada.sdc, clocks propagated."
 puts [format "WNS %.4f ns, sign-off's WNS for this mode and corner %.4f ns" $wns $judged]
 puts "Sign-off's own timing/$mode/[file rootname [file tail $spef]]/setup.rpt gives five paths a path group."
