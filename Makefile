@@ -4,7 +4,7 @@ SHELL := /bin/bash
 JOBS ?= 4
 export NUM_CORES ?= $(JOBS)
 
-.PHONY: all cases lint signoff-ci early floorplan-check spares-report reset-check ci signoff clean picture
+.PHONY: all cases lint signoff-ci early floorplan-check spares-report reset-check ci signoff signoff-chip clean picture
 
 all: place
 
@@ -30,8 +30,10 @@ signoff-ci:
 early: $(PLACED_ODB)
 	signoff run signoff/ovada.toml -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
-floorplan-check: $(PLACED_ODB)
-	ODB=$(PLACED_ODB) openroad -exit -no_splash -threads $(JOBS) scripts/check_floorplan.tcl | tee build/flow/check_floorplan.log
+FLOORPLAN_ODB ?= $(PLACED_ODB)
+FLOORPLAN_LOG ?= build/flow/check_floorplan.log
+floorplan-check: $(FLOORPLAN_ODB)
+	ODB=$(FLOORPLAN_ODB) openroad -exit -no_splash -threads $(JOBS) scripts/check_floorplan.tcl | tee $(FLOORPLAN_LOG)
 
 # Spare clusters of a database, as the table in the integration notes
 SPARES_ODB ?= build/flow/6_final.odb
@@ -42,7 +44,7 @@ reset-check: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) openroad -exit -no_splash scripts/check_async_resets.tcl | tee build/flow/check_async_resets.log
 
 # The CI test command
-ci: signoff-ci place floorplan-check reset-check early
+ci: signoff-ci signoff-eco-ci place floorplan-check reset-check early
 
 # Final GDS: stream, seal ring and metal fill
 FINAL_GDS := build/flow/6_final.gds
@@ -57,10 +59,16 @@ gds: $(FINAL_GDS)
 # Hand-off views and per-mode hold reports, from the final database and sign-off's output for it
 # Sign-off's SPEF goes out as it was judged, so sign-off must have read this very database: its
 # report records the database's checksum.
-HANDOFF := build/handoff
-SIGNOFF_OUT := build/signoff/ovada
+# The released chip's set is the default; the ECO's set is written by the same rules (make
+# handoff-eco) with these variables pointed at its own database and sign-off.
+HANDOFF ?= build/handoff
+SIGNOFF_OUT ?= build/signoff/ovada
+SHIFT_OUT ?= build/signoff/ovada_shift
 HANDOFF_MODES := func mbist shift capture
-HANDOFF_ODB := build/flow/6_final.odb
+HANDOFF_ODB ?= build/flow/6_final.odb
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_NETLIST ?= build/flow/6_final.v
+HANDOFF_DEF ?= build/flow/6_final.def
 HANDOFF_RUN := openroad -exit -no_splash -threads 1
 HANDOFF_ENV = FLOW_DIR=$(abspath flow) ODB=$(abspath $(HANDOFF_ODB)) HANDOFF=$(abspath $(HANDOFF))
 SIGNOFF_CORNER_slow := slow_1p08V_125C
@@ -85,10 +93,10 @@ $(HANDOFF)/signoff_database.sha256: $(HANDOFF_ODB) $(SIGNOFF_OUT)/report.json
 	    || { rm $@.new; echo "$(SIGNOFF_OUT) is not sign-off of $(HANDOFF_ODB): run make signoff"; exit 1; }
 	mv $@.new $@
 
-$(HANDOFF)/ovada_chip.gds: $(FINAL_GDS) $(HANDOFF)/signoff_database.sha256
+$(HANDOFF)/ovada_chip.gds: $(HANDOFF_GDS) $(HANDOFF)/signoff_database.sha256
 	cp $< $@
 
-$(HANDOFF)/ovada_chip.v: build/flow/6_final.v $(HANDOFF)/signoff_database.sha256
+$(HANDOFF)/ovada_chip.v: $(HANDOFF_NETLIST) $(HANDOFF)/signoff_database.sha256
 	cp $< $@
 
 $(HANDOFF)/ovada_chip_%.spef: $(HANDOFF)/signoff_database.sha256
@@ -138,7 +146,7 @@ $(HANDOFF)/checks/views.rpt: $(HANDOFF)/ovada_chip.lef $(HANDOFF)/ovada_chip_slo
 # Own checks on the final netlist and database
 CHECK_NETLIST ?= build/flow/6_final.v
 CHECK_ODB ?= build/flow/6_final.odb
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 CHECK_SPEF = SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
     SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef
 CHECK_ENV = FLOW_DIR=$(abspath flow) ODB=$(abspath $(CHECK_ODB))
@@ -203,13 +211,21 @@ own-checks:
 	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; exit $$status
 
-# Full sign-off from a clean checkout: the main run with the functional workload, a second with
-# the shift workload for power and IR, then the own checks on the final netlist and database.
-signoff: $(FINAL_GDS) build/flow/6_final.v
+# Full sign-off from a clean checkout, for the released chip and then for its ECO: each has a
+# main run with the functional workload, a second with the shift workload for power and IR, and
+# the own checks on its final netlist and database. The ECO runs even when the chip's sign-off
+# fails, and make exits non-zero while any part fails.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-chip || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-chip: $(FINAL_GDS) build/flow/6_final.v
 	status=0; \
 	signoff run signoff/ovada.toml -j $(JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/ovada.toml -j $(JOBS) --only power,ir -D power_mode=shift -D power_workload=test=shift \
-	    --out build/signoff/ovada_shift || status=1; \
+	    --out $(SHIFT_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -253,5 +269,8 @@ records:
 IR_REPORTS := $(HANDOFF)/reports
 .PHONY: ir-reports
 ir-reports:
-	$(PYTHON_EXE) flow/scripts/ir_reports.py build/flow/6_final.def signoff/ovada.limits.toml $(IR_REPORTS) \
-	    func=$(SIGNOFF_OUT) shift=build/signoff/ovada_shift
+	$(PYTHON_EXE) flow/scripts/ir_reports.py $(HANDOFF_DEF) signoff/ovada.limits.toml $(IR_REPORTS) \
+	    func=$(SIGNOFF_OUT) shift=$(SHIFT_OUT)
+
+# Release 1.1 ECO
+include eco/eco.mk

@@ -7,7 +7,13 @@ and corners, the clock and power plans, and the design's own hazards. The first 
 to R14, a second review of the corrected plan found S1 to S3, and the plan was changed for every
 finding except R14. A third review, of the changes made after the second full pass (the ring's
 request stage, the ``fail_flag`` and ``pat_data`` pad registers, the clock tree from one trunk,
-the Metal5 grid and the pad straps), found T1 to T14.
+the Metal5 grid and the pad straps), found T1 to T14. The change of release 1.1 (Release 1.1 in
+the plan) was reviewed in the same way. It worked the stop, the start, the self-test, both
+resets, a FIFO error, ``L`` at 4 and at 47, ``L`` raised and lowered, and a ``LATENCY`` write during
+clear map through the specification and the RTL, and found no failing case. The last legitimate
+compare comes 11 cycles before ``running`` falls, a stale compare needs a start within about 28
+core cycles of the ``LATENCY`` write while one ring frame takes 255, and the map is written only by
+the clear sequence, the ring and the gated update. It left one budget item, R15.
 
 The column *Covered by* names the testbench run (``test=NAME``) or the check that covers each
 finding, and *Last run* the run of the record that last ran it. G6, release 1.0, is the latest full pass, whose
@@ -281,3 +287,53 @@ bench ran every test on the RTL and on the synthesized and final netlists.
      - No change. The reserved analog pads get no bond pad, so 69 is right.
      - floorplan check (pads) and the routing-layer check
      - G6
+   * - R15
+     - ``test_mode`` and ``rst_core_n`` (5 ns input budget) reach the compare-stage registers.
+       The spare NOR2 and inverter of release 1.1, about 105 um from those registers, add about
+       0.3 to 0.5 ns to these paths, and before repair one of them showed -0.49 ns into
+       ``failed``.
+     - low
+     - The ECO's sign-off times every mode at every corner, and the run record gives the slack of
+       these paths before and after. If they miss, the gate goes on the delay line's compare bit
+       one cycle earlier, where ``running`` is still 1 for the last vector.
+     - ECO sign-off timing, ``eco/touched_paths.tcl``
+     - not run
+
+Release 1.1 review
+------------------
+
+The cases that the review of release 1.1 worked through, and the bench runs of the patched copy
+that cover them. Each run passes on the patched RTL and on the ECO's synthesized and final
+netlists in the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Outcome in release 1.1
+     - Covered by
+   * - Stop, and start of the next pattern
+     - every compare of the pattern acts, none after ``running`` falls
+     - ``test=patterns``, ``test=late_latency``
+   * - Self-test
+     - no compare in memory self-test mode, as before
+     - ``test=mbist``, ``test=mbist_fault``
+   * - Core reset, receive reset, FIFO error
+     - receive valid clears as before, and ``running`` clears with the core reset
+     - ``test=resets``, ``test=reset_random``, ``test=rx_loss``
+   * - ``L`` at 4 and at 47, raised from 4 to 47 right after a pattern, with a ring read and a
+       ring write of the map word in the cycle of the former stale update
+     - no flag, count or map write after ``running`` falls, the ring's access is exact, and the
+       next pattern uses the new ``L``
+     - ``test=late_latency``
+   * - ``L`` raised by exactly 14 and by exactly 15
+     - the same; in release 1.0 the raise by 15 compared one vector again
+     - ``test=late_latency``
+   * - ``L`` lowered
+     - as in release 1.0
+     - the calibration at the start of most runs, which raises ``L`` by one after each pattern and
+       then writes the calibrated, lower value
+   * - ``LATENCY`` written during clear map
+     - refused while ``running`` is 1, else taken, with no compare until the next pattern
+     - ``test=late_latency``

@@ -544,6 +544,14 @@ cycles after the FIFO word was read, counts in ``FAIL_COUNT``, ORs into
 ``FAIL_BITS``, and updates the fail map when its address lies in the window, else counts in
 ``WIN_MISS``.
 
+From release 1.1 a compare also needs ``STATUS.running`` at 1. The last vector of a pattern
+meets its FIFO word in cycle ``V`` + ``L``, and ``STATUS.running`` falls in cycle
+``V`` + ``L`` + 13 (Concurrent requests), so the rule removes no compare of the pattern at any
+legal ``L``. Because ``LATENCY`` cannot be written while a pattern runs, the only compares that
+it removes are those that meet a finished pattern's vectors again after a raise of ``L``. From
+the fall of ``STATUS.running`` to the next start nothing is flagged, counted or written into the
+map. Release 1.0 has no such condition.
+
 Fail map
 ~~~~~~~~
 
@@ -566,6 +574,9 @@ Updates complete in the order of their vectors, one per core cycle. Two updates 
 bitmap word, row counter or column word, in any cycles, have the same outcome as if the first
 had completed before the second began: the second finds the first's bit set and is not a new
 fail for the same bit.
+
+From release 1.1 every update comes from a compare made while ``STATUS.running`` is 1
+(Compare), so a ring access or a clear map accepted after it has fallen never meets an update.
 
 Memory self-test
 ----------------
@@ -802,10 +813,10 @@ cycles, with ``c`` even and ``c[4:0]`` below 31, share all three resources, and 
 update sets its own bit and increments both counters by one more.
 
 Port A never reads the word that port B writes at the same edge. The clear sequence and ring
-accesses use the map only while no pattern runs, when no update is in the pipeline. The one
-exception is a late raise of ``L`` (Receive FIFO and receive valid), whose updates come after
-``STATUS.running`` has fallen. A ring access to the map in the same cycle as such an update
-takes the port, and the update is lost or corrupted.
+accesses use the map only while no pattern runs, when no update is in the pipeline. In release
+1.0 the one exception is a late raise of ``L`` (Receive FIFO and receive valid), whose updates
+come after ``STATUS.running`` has fallen. A ring access to the map in the same cycle as such an
+update takes the port, and the update is lost or corrupted. Release 1.1 has no such update.
 
 Clear map
 ~~~~~~~~~
@@ -814,6 +825,8 @@ A *clear map* decoded in cycle ``d`` clears ``FAIL_COUNT``, ``WIN_MISS`` and ``F
 end of cycle ``d`` + 1. ``STATUS.clearing`` is 1 in cycles ``d`` + 2 to ``d`` + 1025. The
 sequence writes one address of every map memory per cycle, from 0 up, and the last word lands at
 the end of cycle ``d`` + 1025, so an access accepted once ``STATUS.clearing`` reads 0 finds zeros.
+A ``LATENCY`` write accepted while the map is cleared applies to the next pattern. From release
+1.1 nothing is compared in the meantime, so the map and the counts stay at 0 until the next start.
 
 Receive FIFO and receive valid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -832,17 +845,24 @@ Receive FIFO and receive valid
        ``d`` + 1
      - The write is answered *done* and ``L`` takes the value, but receive valid stays 0.
        ``STATUS`` shows it.
-   * - ``L`` raised after a pattern
+   * - ``L`` raised after a pattern, release 1.0
      - A ``LATENCY`` write decoded in cycle ``d`` applies to the FIFO words read from cycle
        ``d`` + 2 on. If ``d`` + 2 - ``L`` is ``V`` or earlier, vectors of the finished pattern
        are compared once more against the words then returned, and their fails are counted and
        written into the map with ``STATUS.running`` at 0. This can only happen when ``L`` is
        raised by 15 or more and the write is decoded in cycle ``V`` + ``L`` - 2 or earlier,
        with ``L`` the new value.
+   * - ``L`` raised after a pattern, release 1.1
+     - The new ``L`` applies to the next pattern only. No vector of the finished pattern is
+       compared again, whatever the raise and however early the write is decoded, so
+       ``fail_flag``, the counts and the map keep the values that the pattern left.
+   * - ``L`` raised during clear map
+     - The write is answered *done*, and the new ``L`` applies to the next pattern (Clear map).
 
-The tester avoids the last case by raising ``L`` in steps of at most 14, or by reading
-``STATUS`` once more after ``STATUS.running`` has fallen before it writes ``LATENCY``, since one
-more ring request takes longer than ``DELAY_DEPTH`` core cycles.
+With release 1.0 the tester avoids the late raise by raising ``L`` in steps of at most 14, or by
+reading ``STATUS`` once more after ``STATUS.running`` has fallen before it writes ``LATENCY``,
+since one more ring request takes longer than ``DELAY_DEPTH`` core cycles. Release 1.1 needs
+neither.
 
 Resets during a transfer between clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1416,3 +1416,87 @@ full pass, and are reported with their sources in the runs table and the README.
      - 459, 1.22% of the cell area in every mode
    * - Workload power and IR drop
      - func 58.6 mW and 2.57 mV (0.21%), shift 42.7 mW and 2.21 mV (0.18%)
+
+Release 1.1
+-----------
+
+Release 1.1 closes the one hazard that release 1.0 leaves to the tester. In release 1.0 a compare
+acts whenever the delay line's compare bit, receive valid and functional mode are all set. A
+``LATENCY`` write that raises ``L`` by 15 or more soon after a pattern moves the delay line's read
+pointer back over vectors of the finished pattern, which are then compared once more against the
+words returned at that time. Their fails are counted, raise ``fail_flag`` and are written into
+the map with ``STATUS.running`` already at 0, and a ring access to the map in the same cycle takes
+the port from the update.
+
+The compare is now also gated by ``running``, the register file's signal that holds
+``STATUS.running`` (the pattern is busy, or its drain counter has not reached zero). A vector that
+leaves in cycle ``T`` is compared at edge F1, in cycle ``T + L + 1``, and ``running`` stays high
+until cycle ``T + L + 12``, so the last legitimate compare of a pattern comes 11 cycles before
+``running`` falls at every ``L`` from 4 to 47. ``LATENCY`` is refused while ``running`` is 1, so a
+compare after it falls can only be a stale one. A ``LATENCY`` write after a pattern therefore
+affects the next pattern only.
+
+The change is a functional ECO on the released routed database. The released RTL, bench and flow
+stay as they are, so that make still rebuilds release 1.0.1 and its sign-off. The RTL, model and
+bench changes form one patch, which make applies to a copy of the sources under ``build/eco/src``,
+and the copy is synthesized so that sign-off proves the final netlist against the new RTL.
+
+The final netlist of release 1.0.1 already holds every signal that the change needs. The compare
+enable's complement (``!(compare & receive valid & functional mode & difference)``) is one NAND4
+whose output feeds the D logic of the three compare-stage registers, and ``running`` is there as
+the NOR3 that ends the drain counter's zero test (its complement), an inverter, and a ``buf_8``
+that repair put on the inverter's long branch. One spare inverter and one spare NAND2 of the
+nearest spare cluster make the change with metal alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Before
+     - After
+   * - ``eco_failing_n``
+     - (new)
+     - NAND4 output into the spare inverter
+   * - ``eco_failing``
+     - (new)
+     - spare inverter output into the spare NAND2's input A
+   * - buffered copy of ``running``
+     - ``buf_8`` output into the register file's logic
+     - the same, and the spare NAND2's input B
+   * - compare enable's complement
+     - NAND4 output into the compare stage
+     - spare NAND2 output into the same loads, ``!(failing & running)``
+
+The first form of the change, a spare NOR2 on the NOR3's output with a spare inverter after it,
+put about 340 um of wire and a pin on that weak NOR3. Its paths into the register file's write
+logic then missed setup by 0.47 ns at the slow corner. The buffered copy of ``running`` already
+runs long, so the NAND2's branch adds about 120 um to it and leaves the worst slack as it was.
+
+Placement and repair buffered and renamed nets, so ``eco/find_nets.py`` finds the nets in the
+released netlist by connectivity from register names alone. The NAND4 is the last gate fed by the
+compare-enable register whose output reaches the D inputs of all three compare-stage registers,
+and it must be 1 in simulation whenever the enable is 0. The complement of ``running`` is the
+smallest cone that a bit-parallel simulation of the drain counter's fan-out finds at 0 whenever
+the counter is not zero and following the pattern's busy signal when it is. Its copies are the
+buffers and inverters after it whose simulated value is ``running``, and the strongest is taken.
+
+The ECO stages read ``build/flow/6_final.odb``. ``7_1_connect`` connects the spares, takes off the
+wires of the touched nets alone (the compare net, the copy of ``running``, the spares' tie nets and
+the two new nets), and routes them again by incremental global routing and detailed routing. It
+repeats the detailed route at most three times when the router stops on a pin it cannot reach
+(DRT-1231), after taking off those nets' wires too. ``7_2_antenna`` checks antennas and, with no
+diode allowed, gives a violating net jumpers on a new route, in at most three rounds, after which
+it fails. ``7_final`` writes the database, DEF and netlist, and the GDS follows with seal ring and
+fill as for the released chip. Every stage checks that the rows are still filled edge to edge.
+
+Signals are routed on Metal2 to Metal5 only, so TopMetal1, TopMetal2 and their vias cannot change.
+``eco/layer_changes.py`` compares the released and the ECO's DEF net by net and names the layers
+whose shapes changed. Sign-off's ``frozen`` check holds ports, pins, pin order, outline,
+placement, the base layers and the clock tree to the released database, and the upper layers
+that did not change.
+
+The static inputs ``test_mode`` and ``rst_core_n`` reach the compare-stage registers, and the new
+gates lengthen those paths by an estimated 0.3 to 0.5 ns. Every sign-off mode holds ``test_mode``
+by case analysis, so these paths are timed only in the flow's own mode, where ``test_mode`` is
+free. Should they miss, the same gate can go on the delay line's compare bit one cycle earlier,
+where ``running`` is still 1 for the last vector.

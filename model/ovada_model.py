@@ -2,7 +2,8 @@
 # A started pattern is run in vector order with no notion of cycles, and each vector is
 # applied to a model of the DUT and compared at once, so the fail map sees the updates in
 # vector order. Ring requests are answered immediately, with the refusal rules that do not
-# depend on timing.
+# depend on timing. After a pattern a caller may count core cycles from its last vector, which
+# the rule on LATENCY writes after a pattern needs.
 
 from dataclasses import dataclass
 
@@ -85,6 +86,11 @@ SELF_TEST_MEMORIES = (
 )
 
 MODES = ('sweep', 'hold', 'step_once', 'load_start')
+
+RELEASES = ('1.0', '1.1')
+
+# STATUS.running falls this many cycles plus L after the last vector
+DRAIN_CYCLES = 13
 
 # Guards against patterns that never end
 ELEMENT_LIMIT = 1 << 20
@@ -434,9 +440,11 @@ class PatternGenerator:
 
 class DeviceUnderTest:
     # Memory of the device, starting all-zero, with a read XOR per address and a global one.
-    def __init__(self, faults=None, global_xor=0):
+    # The idle word is what the pin electronics return in a cycle without a read.
+    def __init__(self, faults=None, global_xor=0, idle_word=0):
         self.faults = dict(faults or {})
         self.global_xor = global_xor
+        self.idle_word = idle_word
         self.cells = {}
 
     def write(self, address, data):
@@ -516,10 +524,13 @@ class Response:
 
 
 class OvadaModel:
-    def __init__(self, delay_depth=32, dut=None, failing_memories=()):
+    def __init__(self, delay_depth=32, dut=None, failing_memories=(), release='1.0'):
         if not 16 <= delay_depth <= 48:
             raise ValueError('DELAY_DEPTH is 16 to 48')
+        if release not in RELEASES:
+            raise ValueError(f'release is one of {", ".join(RELEASES)}')
         self.delay_depth = delay_depth
+        self.release = release
         self.dut = dut if dut is not None else DeviceUnderTest()
         self.failing_memories = set(failing_memories)
 
@@ -562,6 +573,9 @@ class OvadaModel:
         self.latency = 0
         self.receive_valid = False
         self.pattern = None
+        self.finished = []
+        self.idle_cycles = None
+        self.drain_end = 0
         self.clearing = False
         self.vector_count = 0
         self.bist_result = 0
@@ -581,9 +595,11 @@ class OvadaModel:
 
     # Ring requests
 
+    # Idle cycles count from the last vector of the finished pattern, None when not counted.
     @property
     def running(self):
-        return self.pattern is not None
+        draining = self.idle_cycles is not None and self.idle_cycles < self.drain_end
+        return self.pattern is not None or draining
 
     def request(self, op, address, data=0):
         if op not in (OP_WRITE, OP_READ):
@@ -629,6 +645,8 @@ class OvadaModel:
                 return False
             self.latency = value
             self.receive_valid = True
+            if self.release == '1.0':
+                self.compare_finished_again()
             return True
         if address in CONFIG_MASKS:
             self.config[address] = data & CONFIG_MASKS[address]
@@ -685,6 +703,8 @@ class OvadaModel:
                 self.run_self_test()
             else:
                 self.vector_count = 0
+                self.finished = []
+                self.idle_cycles = None
                 self.pattern = self.pattern_generator.vectors()
             return True
         if bits == CTRL_CLEAR:
@@ -719,6 +739,7 @@ class OvadaModel:
 
     def apply(self, vector):
         self.vector_count = saturating_increment(self.vector_count, WORD_MASK)
+        self.finished.append(vector)
         if vector.write:
             self.dut.write(vector.address, vector.data)
             return
@@ -728,6 +749,31 @@ class OvadaModel:
         if self.fail_capture.compare(vector.data, returned):
             self.fail_capture.record(vector.address)
 
-    def settle(self):
+    # Release 1.0 keeps the compare enabled after running falls. A LATENCY write decoded in idle
+    # cycle d applies to the FIFO words read from cycle d + 2 on, each compared with the vector
+    # L cycles before it, so a raise of L reaches back into the finished pattern. Those words
+    # are the idle words of the pin electronics. Release 1.1 compares only while running.
+    def compare_finished_again(self):
+        if self.idle_cycles is None:
+            return
+        for word_cycle in range(self.idle_cycles + 2, self.latency + 1):
+            position = len(self.finished) - 1 + word_cycle - self.latency
+            if position < 0:
+                continue
+            vector = self.finished[position]
+            if not vector.compare:
+                continue
+            if self.fail_capture.compare(vector.data, self.dut.idle_word):
+                self.fail_capture.record(vector.address)
+
+    # The pattern runs to its end, and time then stands idle_cycles after its last vector.
+    def settle(self, idle_cycles=None):
         self.clearing = False
-        return self.advance()
+        vectors = self.advance()
+        self.idle_cycles = idle_cycles
+        self.drain_end = self.latency + DRAIN_CYCLES
+        return vectors
+
+    def wait(self, cycles):
+        if self.idle_cycles is not None:
+            self.idle_cycles += cycles

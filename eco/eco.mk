@@ -1,0 +1,128 @@
+# Release 1.1 ECO on the released chip's final database, included by the top Makefile
+# The released RTL, bench and flow stay as they are. The patch is applied to a copy under
+# build/eco/src, which is synthesized for the equivalence proof and simulated by the ECO's sign-off.
+
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCH := eco/release_1_1.patch
+ECO_COPIED := rtl tb model tests design.json
+ECO_ORFS := $(abspath $(ECO)/orfs)
+ECO_ENV := FLOW_DIR=$(abspath flow) RESULTS=$(abspath $(ECO))
+ECO_SIGNOFF := build/signoff/ovada_eco
+ECO_SHIFT := build/signoff/ovada_eco_shift
+ECO_RELEASED_FILES := $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null))
+
+.PHONY: eco eco-source eco-synth eco-gds signoff-eco signoff-eco-ci handoff-eco
+
+# Content stamps, as for the flow's stages: $(1) stamp name, $(2) input files
+define eco_stamp
+$(ECO)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "threads $(NUM_CORES)"; for file in $(2); do echo "$$$$file"; cat "$$$$file"; done; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call eco_stamp,source,$(ECO_PATCH) eco/relocate.py $(ECO_RELEASED_FILES)))
+$(eval $(call eco_stamp,synth,$(ECO)/source.hash eco/config.mk flow/config.mk))
+$(eval $(call eco_stamp,nets,$(FLOW_BUILD)/6_final.v eco/find_nets.py))
+$(eval $(call eco_stamp,connect,$(FLOW_BUILD)/6_final.odb $(ECO)/nets.tcl $(STAGE_COMMON) eco/connect.tcl))
+$(eval $(call eco_stamp,antenna,$(ECO)/7_1_connect.odb $(STAGE_COMMON) eco/antenna.tcl))
+$(eval $(call eco_stamp,final,$(ECO)/7_2_antenna.odb $(STAGE_COMMON) eco/final.tcl))
+
+# Patched copy
+# Its design.json names the copy's files, so that sign-off runs the patched bench on the patched RTL.
+# Every case file of the copy must equal what the model writes for release 1.1.
+$(ECO_SRC)/design.json: $(ECO)/source.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 eco/relocate.py $(ECO_SRC)/design.json $(ECO_SRC)
+	rm -rf $(ECO)/cases && mkdir -p $(ECO)/cases
+	python3 model/gen_cases.py --release 1.1 --output $(ECO)/cases > $(ECO)/cases.log
+	for file in $(ECO_SRC)/tests/cases/*; do cmp $$file $(ECO)/cases/$$(basename $$file) \
+	    || { echo "$$file differs from the model's release 1.1 case"; exit 1; }; done
+
+eco-source: $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL, the netlist that the ECO's equivalence proof starts from
+$(ECO)/1_synth.v: $(ECO)/synth.hash $(ECO_SRC)/design.json
+	@mkdir -p $(ECO)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath eco/config.mk) WORK_HOME=$(ECO_ORFS) \
+	    NUM_CORES=$(NUM_CORES) do-yosys-canonicalize do-yosys > $(ECO)/logs/1_synth.log 2>&1 \
+	    || { tail -30 $(ECO)/logs/1_synth.log; exit 1; }
+	cp $(ECO_ORFS)/results/ihp-sg13g2/ovada_chip/base/1_2_yosys.v $@
+
+eco-synth: $(ECO)/1_synth.v
+
+# Nets of the change, found in the released final netlist
+$(ECO)/nets.tcl: $(ECO)/nets.hash
+	@mkdir -p $(ECO)/logs
+	python3 eco/find_nets.py $(FLOW_BUILD)/6_final.v \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@ | tee $(ECO)/logs/nets.log
+
+# Spares connected and the touched nets routed again
+$(ECO)/7_1_connect.odb: $(ECO)/connect.hash
+	@mkdir -p $(ECO)/logs
+	$(ECO_ENV) START_ODB=$(abspath $(FLOW_BUILD)/6_final.odb) ECO_NETS=$(abspath $(ECO)/nets.tcl) STAGE_OUTPUT=7_1_connect \
+	    $(OPENROAD_RUN) eco/connect.tcl > $(ECO)/logs/7_1_connect.log 2>&1 || { tail -30 $(ECO)/logs/7_1_connect.log; exit 1; }
+
+$(ECO)/7_2_antenna.odb: $(ECO)/antenna.hash
+	$(ECO_ENV) STAGE_INPUT=7_1_connect STAGE_OUTPUT=7_2_antenna $(OPENROAD_RUN) eco/antenna.tcl \
+	    > $(ECO)/logs/7_2_antenna.log 2>&1 || { tail -30 $(ECO)/logs/7_2_antenna.log; exit 1; }
+
+$(ECO)/7_final.odb: $(ECO)/final.hash
+	$(ECO_ENV) $(OPENROAD_RUN) eco/final.tcl > $(ECO)/logs/7_final.log 2>&1 || { tail -30 $(ECO)/logs/7_final.log; exit 1; }
+
+$(ECO)/7_final.v $(ECO)/7_final.def: $(ECO)/7_final.odb ;
+
+# GDS with seal ring and fill, as for the released chip
+$(ECO)/7_final.gds: $(ECO)/7_final.odb flow/scripts/stream_gds.py flow/scripts/sealring_fill.py
+	$(PYTHON_EXE) flow/scripts/stream_gds.py $(ECO)/7_final.def $(ECO)/7_stream.gds \
+	    > $(ECO)/logs/7_stream.log 2>&1 || { tail -20 $(ECO)/logs/7_stream.log; exit 1; }
+	$(PYTHON_EXE) flow/scripts/sealring_fill.py $(ECO)/7_final.def $(ECO)/7_stream.gds $@ $(JOBS) \
+	    > $(ECO)/logs/7_fill.log 2>&1 || { tail -20 $(ECO)/logs/7_fill.log; exit 1; }
+
+eco: $(ECO)/7_final.odb
+eco-gds: $(ECO)/7_final.gds
+
+# ECO sign-off: main run, shift workload for power and IR, and every own check on the ECO's
+# database and netlist
+ECO_CHECKS := CHECK_NETLIST=$(ECO)/7_final.v CHECK_ODB=$(ECO)/7_final.odb CHECK_DIR=$(ECO)/checks \
+    SIGNOFF_OUT=$(ECO_SIGNOFF) FLOORPLAN_ODB=$(ECO)/7_final.odb FLOORPLAN_LOG=$(ECO)/checks/floorplan.log
+signoff-eco: $(ECO)/7_final.gds $(ECO)/7_final.v $(ECO)/1_synth.v $(ECO_SRC)/design.json
+	@mkdir -p $(ECO)/checks
+	status=0; \
+	signoff run signoff/ovada_eco.toml -j $(JOBS) --record --out $(ECO_SIGNOFF) || status=1; \
+	signoff run signoff/ovada_eco.toml -j $(JOBS) --only power,ir -D power_mode=shift \
+	    -D "power_workload=test=shift +cases=$(ECO_SRC)/tests/cases" --out $(ECO_SHIFT) || status=1; \
+	$(MAKE) own-checks $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+# Source checks of the ECO for CI: the patched bench on the patched RTL
+signoff-eco-ci: $(ECO_SRC)/design.json
+	signoff run signoff/ovada_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(ECO_SIGNOFF)_ci
+
+# Hand-off views of the ECO, in their own folder
+handoff-eco:
+	$(MAKE) handoff HANDOFF=$(ECO)/handoff HANDOFF_ODB=$(ECO)/7_final.odb HANDOFF_GDS=$(ECO)/7_final.gds \
+	    HANDOFF_NETLIST=$(ECO)/7_final.v HANDOFF_DEF=$(ECO)/7_final.def SIGNOFF_OUT=$(ECO_SIGNOFF) SHIFT_OUT=$(ECO_SHIFT)
+
+# Slack through the new gates, and from the static inputs into the compare stage, before and after
+# the ECO, in every mode and the flow's own mode at the slow and fast corners, with each database's
+# sign-off parasitics. One session for each mode and corner, four at a time.
+ECO_PATH_MODES := func mbist shift capture free
+ECO_PATH_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+.PHONY: eco-paths
+eco-paths: $(ECO)/nets.tcl
+	@mkdir -p $(ECO)/paths
+	for state in before after; do for mode in $(ECO_PATH_MODES); do for corner in $(ECO_PATH_CORNERS); do \
+	    echo $$state $$mode $${corner%%:*} $${corner##*:}; done; done; done | \
+	xargs -P 4 -L 1 sh -c 'if [ $$0 = before ]; then odb=$(FLOW_BUILD)/6_final.odb; out=$(SIGNOFF_OUT); \
+	    else odb=$(ECO)/7_final.odb; out=$(ECO_SIGNOFF); fi; \
+	    FLOW_DIR=$(abspath flow) ODB=$$odb SPEF=$$out/parasitics/$$3.spef MODE=$$1 CORNER=$$2 \
+	    NETS=$(ECO)/nets.tcl openroad -exit -no_splash -threads 1 eco/touched_paths.tcl \
+	    > $(ECO)/paths/$$0_$$1_$$2.log 2>&1 || { tail -5 $(ECO)/paths/$$0_$$1_$$2.log; exit 255; }'
+	for state in before after; do echo "$$state"; for mode in $(ECO_PATH_MODES); do for corner in slow fast; do \
+	    grep -A20 "^mode " $(ECO)/paths/$${state}_$${mode}_$$corner.log | grep -v "^mode " \
+	    | grep -v "^\[\|^Error" ; done; done; done | tee $(ECO)/touched_paths.rpt

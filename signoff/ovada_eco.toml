@@ -1,0 +1,44 @@
+# Ovada-ALPG chip, release 1.1: the released chip after the metal-only ECO that enables a compare
+# only while a pattern runs.
+include = ["signoff/ovada_eco.limits.toml", "signoff/ovada_common.toml"]
+design = "build/eco/src/design.json"
+patience = 4
+
+# The database judged, and the workload for power and IR. The bench runs read the patched copy's
+# cases, so each workload names them.
+[vars]
+final = "build/eco/7_final.odb"
+power_mode = "func"
+power_workload = "test=workload +cases=build/eco/src/tests/cases"
+
+# The equivalence proof starts from the patched RTL's own synthesis.
+[files]
+synth = "build/eco/1_synth.v"
+odb = "$final"
+gds = "build/eco/7_final.gds"
+
+# Everything but the touched nets' metal is held to the released database. The ECO routes signals
+# on Metal2 to Metal5 only, so the two top metals and their vias cannot change, and the touched
+# nets needed no Metal5, so it is held as well.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 is a metal-only change of the released chip: two spare gates are connected and their nets routed"
+
+# The ECO's own targets: no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
