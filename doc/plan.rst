@@ -1490,10 +1490,12 @@ it fails. ``7_final`` writes the database, DEF and netlist, and the GDS follows 
 fill as for the released chip. Every stage checks that the rows are still filled edge to edge.
 
 Signals are routed on Metal2 to Metal5 only, so TopMetal1, TopMetal2 and their vias cannot change.
-``eco/layer_changes.py`` compares the released and the ECO's DEF net by net and names the layers
-whose shapes changed. Sign-off's ``frozen`` check holds ports, pins, pin order, outline,
-placement, the base layers and the clock tree to the released database, and the upper layers
-that did not change.
+The copy of ``running`` runs partly on Metal5, and its new route changes Metal5 and Via4 as well,
+so the masks from Metal1 to Metal5 and from Via1 to Via4 change. The first form of the change
+left Metal5 as it was, but missed setup. ``eco/layer_changes.py`` compares the released and the
+ECO's DEF net by net and names the layers whose shapes changed. Sign-off's ``frozen`` check holds
+ports, pins, pin order, outline, placement, the base layers and the clock tree to the released
+database, and the two top metals with their vias.
 
 The static inputs ``test_mode`` and ``rst_core_n`` reach the compare-stage registers, and the new
 gates lengthen those paths by an estimated 0.3 to 0.5 ns. Every sign-off mode holds ``test_mode``

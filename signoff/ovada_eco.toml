@@ -18,12 +18,12 @@ odb = "$final"
 gds = "build/eco/7_final.gds"
 
 # Everything but the touched nets' metal is held to the released database. The ECO routes signals
-# on Metal2 to Metal5 only, so the two top metals and their vias cannot change, and the touched
-# nets needed no Metal5, so it is held as well.
+# on Metal2 to Metal5 only, so the two top metals and their vias cannot change. The buffered copy
+# of running that the change taps runs on Metal5, and its new route changes Metal5 and Via4.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.1 is a metal-only change of the released chip: two spare gates are connected and their nets routed"
 
 # The ECO's own targets: no cell added, removed, moved or resized
