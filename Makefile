@@ -32,8 +32,10 @@ early: $(PLACED_ODB)
 
 FLOORPLAN_ODB ?= $(PLACED_ODB)
 FLOORPLAN_LOG ?= build/flow/check_floorplan.log
+FLOORPLAN_ROUTED ?= 0
 floorplan-check: $(FLOORPLAN_ODB)
-	ODB=$(FLOORPLAN_ODB) openroad -exit -no_splash -threads $(JOBS) scripts/check_floorplan.tcl | tee $(FLOORPLAN_LOG)
+	ODB=$(FLOORPLAN_ODB) ROUTED=$(FLOORPLAN_ROUTED) openroad -exit -no_splash -threads $(JOBS) scripts/check_floorplan.tcl \
+	    | tee $(FLOORPLAN_LOG)
 
 # Spare clusters of a database, as the table in the integration notes
 SPARES_ODB ?= build/flow/6_final.odb

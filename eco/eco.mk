@@ -89,7 +89,8 @@ eco-gds: $(ECO)/7_final.gds
 # ECO sign-off: main run, shift workload for power and IR, and every own check on the ECO's
 # database and netlist
 ECO_CHECKS := CHECK_NETLIST=$(ECO)/7_final.v CHECK_ODB=$(ECO)/7_final.odb CHECK_DIR=$(ECO)/checks \
-    SIGNOFF_OUT=$(ECO_SIGNOFF) FLOORPLAN_ODB=$(ECO)/7_final.odb FLOORPLAN_LOG=$(ECO)/checks/floorplan.log
+    SIGNOFF_OUT=$(ECO_SIGNOFF) FLOORPLAN_ODB=$(ECO)/7_final.odb FLOORPLAN_LOG=$(ECO)/checks/floorplan.log \
+    FLOORPLAN_ROUTED=1
 signoff-eco: $(ECO)/7_final.gds $(ECO)/7_final.v $(ECO)/1_synth.v $(ECO_SRC)/design.json
 	@mkdir -p $(ECO)/checks
 	status=0; \
@@ -126,3 +127,9 @@ eco-paths: $(ECO)/nets.tcl
 	for state in before after; do echo "$$state"; for mode in $(ECO_PATH_MODES); do for corner in slow fast; do \
 	    grep -A20 "^mode " $(ECO)/paths/$${state}_$${mode}_$$corner.log | grep -v "^mode " \
 	    | grep -v "^\[\|^Error" ; done; done; done | tee $(ECO)/touched_paths.rpt
+
+# Picture of the touched nets for runs/
+.PHONY: eco-picture
+eco-picture: $(ECO)/7_final.def $(ECO)/nets.tcl
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) eco/picture.py $(ECO)/7_final.def $(ECO)/nets.tcl runs/layout_eco.png \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef

@@ -258,7 +258,11 @@ set usable [expr {$core_w * $core_h - $keepout_side * $keepout_side}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $usable}]
 set message [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), target %.0f%% within %.0f points" \
     $utilization $cell_area $macro_area $usable $utilization_target $utilization_tolerance]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+# The target holds at placement. A routed database (ROUTED=1) also holds the tree, repair and
+# antenna cells, so its utilization is printed and not judged.
+if {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"} {
+    puts "NOTE $message, judged at placement only"
+} elseif {abs($utilization - $utilization_target) > $utilization_tolerance} {
     fail $message
 } else {
     pass $message
