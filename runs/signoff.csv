@@ -3,17 +3,17 @@ ovada,bench_power_end_ns,875850
 ovada,bench_power_start_ns,855240
 ovada,bench_updates_per_cycle,1
 ovada,bench_vectors_per_cycle,1
-ovada,cell_area_um2,612509
+ovada,cell_area_um2,612188
 ovada,core_area_um2,4.32698e+06
 ovada,die_area_um2,7.87947e+06
 ovada,excepted_endpoints,718
 ovada,exceptions,10
-ovada,hold_slack_ns,0.042342
+ovada,hold_slack_ns,0.048146
 ovada,max_delays_ns,45
 ovada,multicycles,3
 ovada,period_ns,10
-ovada,power_mw,129.536
-ovada,setup_slack_ns,0.112525
+ovada,power_mw,129.548
+ovada,setup_slack_ns,0.105976
 ovada,synth_cells,23776
 ovada,timed_endpoints,45323
-ovada,wire_length_um,2.89516e+06
+ovada,wire_length_um,2.89322e+06

@@ -273,3 +273,13 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - 0
      - 55.8%, 31,619 cells
      - `Release 1.0 <g6_release.rst>`_
+   * - G7
+     - 811c61c
+     - GDS, sign-off, own checks, hand-off, release
+     - 0.11 / 0.11
+     - 0.0 / 0.0
+     - 0.05 / 0.06
+     - 0
+     - 0
+     - 55.8%, 31,544 cells
+     - `Release 1.0.1 <g7_release.rst>`_
