@@ -96,7 +96,7 @@ signoff-eco: $(ECO)/7_final.gds $(ECO)/7_final.v $(ECO)/1_synth.v $(ECO_SRC)/des
 	status=0; \
 	signoff run signoff/ovada_eco.toml -j $(JOBS) --record --out $(ECO_SIGNOFF) || status=1; \
 	signoff run signoff/ovada_eco.toml -j $(JOBS) --only power,ir -D power_mode=shift \
-	    -D "power_workload=test=shift +cases=$(ECO_SRC)/tests/cases" --out $(ECO_SHIFT) || status=1; \
+	    -D power_workload=test=shift,cases=cases --out $(ECO_SHIFT) || status=1; \
 	$(MAKE) own-checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 

@@ -5,11 +5,12 @@ design = "build/eco/src/design.json"
 patience = 4
 
 # The database judged, and the workload for power and IR. The bench runs read the patched copy's
-# cases, so each workload names them.
+# cases, and a run is named after its plusargs with the last part of each path, so the workloads
+# are named "test=workload,cases=cases" and "test=shift,cases=cases".
 [vars]
 final = "build/eco/7_final.odb"
 power_mode = "func"
-power_workload = "test=workload +cases=build/eco/src/tests/cases"
+power_workload = "test=workload,cases=cases"
 
 # The equivalence proof starts from the patched RTL's own synthesis.
 [files]
