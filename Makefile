@@ -83,7 +83,12 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ovada_chip,.gds .v .pg.v .lef _slow.lib 
 HANDOFF_CHECKS := $(HANDOFF)/checks/timing_model_slow.rpt $(HANDOFF)/checks/timing_model_fast.rpt \
     $(HANDOFF)/checks/views.rpt
 
-handoff: $(HANDOFF_VIEWS) $(HOLD_REPORTS) $(HANDOFF)/reports/hold_buffers.rpt $(HANDOFF_CHECKS)
+# Both sets: the released chip's into build/handoff, then release 1.1's into build/eco/handoff
+handoff:
+	$(MAKE) --no-print-directory handoff-chip
+	$(MAKE) --no-print-directory handoff-eco
+
+handoff-chip: $(HANDOFF_VIEWS) $(HOLD_REPORTS) $(HANDOFF)/reports/hold_buffers.rpt $(HANDOFF_CHECKS)
 	tail -qn1 $(HOLD_REPORTS) $(HANDOFF)/reports/hold_buffers.rpt | tee $(HANDOFF)/reports/hold_summary.rpt
 	tail -qn1 $(HANDOFF_CHECKS)
 	$(MAKE) --no-print-directory ir-reports
@@ -155,7 +160,7 @@ CHECK_ENV = FLOW_DIR=$(abspath flow) ODB=$(abspath $(CHECK_ODB))
 CHECK_RUN := openroad -exit -no_splash -threads 2
 MBIST_JOBS ?= 2
 
-.PHONY: gds handoff own-checks layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check scanin-hold-check \
+.PHONY: gds handoff handoff-chip own-checks layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check scanin-hold-check \
     hold-buffer-check row-fill-check
 
 layer-check:

@@ -297,15 +297,16 @@ final netlists.
      - The ECO's sign-off times every mode at every corner, and the run record gives the slack of
        these paths before and after. If they miss, the gate goes on the delay line's compare bit
        one cycle earlier, where ``running`` is still 1 for the last vector.
-     - ECO sign-off timing, ``eco/touched_paths.tcl``
-     - not run
+     - ECO sign-off timing, and ``make eco-paths`` (no such path is timed in a sign-off mode,
+       where ``test_mode`` is constant; the paths through the new gates keep 2.30 ns of setup)
+     - G8
 
 Release 1.1 review
 ------------------
 
 The cases that the review of release 1.1 worked through, and the bench runs of the patched copy
 that cover them. Each run passes on the patched RTL and on the ECO's synthesized and final
-netlists in the ECO's sign-off.
+netlists in the ECO's sign-off of run G8.
 
 .. list-table::
    :header-rows: 1

@@ -1502,3 +1502,8 @@ gates lengthen those paths by an estimated 0.3 to 0.5 ns. Every sign-off mode ho
 by case analysis, so these paths are timed only in the flow's own mode, where ``test_mode`` is
 free. Should they miss, the same gate can go on the delay line's compare bit one cycle earlier,
 where ``running`` is still 1 for the last vector.
+
+In run G8 the change used ``spare_21_inv_0`` and ``spare_21_nand2_0``, 134.8 um from the NAND4,
+and the six touched nets gained 384.6 um of wire. The paths through the new gates kept 2.30 ns of
+setup slack at the slow corner (3.05 ns before), the worst slack of the chip stayed at 0.106 ns,
+and sign-off's ``frozen`` check found no cell added, removed, moved or resized (G8's run record).

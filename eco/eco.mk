@@ -106,7 +106,7 @@ signoff-eco-ci: $(ECO_SRC)/design.json
 
 # Hand-off views of the ECO, in their own folder
 handoff-eco:
-	$(MAKE) handoff HANDOFF=$(ECO)/handoff HANDOFF_ODB=$(ECO)/7_final.odb HANDOFF_GDS=$(ECO)/7_final.gds \
+	$(MAKE) handoff-chip HANDOFF=$(ECO)/handoff HANDOFF_ODB=$(ECO)/7_final.odb HANDOFF_GDS=$(ECO)/7_final.gds \
 	    HANDOFF_NETLIST=$(ECO)/7_final.v HANDOFF_DEF=$(ECO)/7_final.def SIGNOFF_OUT=$(ECO_SIGNOFF) SHIFT_OUT=$(ECO_SHIFT)
 
 # Slack through the new gates, and from the static inputs into the compare stage, before and after

@@ -165,3 +165,13 @@ and mbist_fault were not run on a netlist, and the synthesized netlist not at al
 
 Sign-off's gatesim check of run G6 then ran the whole bench with the new model check on the
 synthesized and the final netlist, from four starting states each, and passed all 20 items.
+
+Release 1.1
+-----------
+
+The ECO's sign-off (run G8) draws its mutants from the patched copy's RTL and runs them against
+the patched bench, with the new ``test=late_latency`` run among the eleven. It caught 30 of 30
+over all modules (2 more proved equivalent) and 19 of 20 in control logic, with the same
+survivor as release 1.0.1: the ring's ``new_request`` held at 1 in the request-data logic. The
+draw did not pick the mutant that drops ``running`` from the new compare enable. That mutant is
+the released RTL itself, on which ``test=late_latency`` fails (run record G8, The hazard case).

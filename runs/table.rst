@@ -2,8 +2,9 @@ Runs
 ====
 
 Mutant runs are recorded in `Mutants <mutants.rst>`_. ``signoff.csv`` holds the main figures
-of run G6, written by ``make signoff`` (``signoff run --record``), against which later runs are
-compared.
+of run G7 (rows ``ovada``) and of run G8 (rows ``ovada_eco``), written by ``make signoff``
+(``signoff run --record``), against which later runs are compared. The ECO runs route only the
+touched nets with an incremental global route, whose overflow is not reported.
 
 Figures at the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty. Up to
 P4 they come from estimated placement parasitics with ideal clocks; from F1 on they are the
@@ -283,3 +284,23 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - 0
      - 55.8%, 31,544 cells
      - `Release 1.0.1 <g7_release.rst>`_
+   * - E1 (release 1.1, NOR2 form)
+     - working tree before 7aa2729
+     - ECO route, sign-off stopped after LVS
+     - -0.47 / -0.47
+     - -48.5 / -48.5
+     - 
+     - not reported
+     - not run
+     - 55.8%, 31,544 cells
+     - `ECO forms <e1_eco_forms.rst>`_
+   * - G8 (release 1.1)
+     - 2a69557
+     - ECO to GDS, sign-off, own checks, hand-off, release
+     - 0.11 / 0.11
+     - 0.0 / 0.0
+     - 0.05 / 0.06
+     - not reported
+     - 0
+     - 55.8%, 31,544 cells
+     - `Release 1.1 <g8_release.rst>`_
