@@ -11,7 +11,32 @@ ran one after another, and then ``signoff run signoff/ovada_eco.toml --release``
 ``signoff run signoff/ovada.toml --release`` side by side at four jobs each, with nothing changed
 in between.
 
-@@RESULT@@
+The parts took, on this machine: the seeding 5 s, ``make signoff-eco JOBS=8`` 3,670 s (61 minutes:
+the patched copy and its synthesis, the net finder, the three ECO stages and the GDS, the ECO's
+sign-off with both workloads, and every own check), ``make handoff-eco JOBS=8`` 156 s,
+``make eco-paths JOBS=8`` 66 s, and the two release runs side by side 2,237 s and 2,144 s. Every
+part passed::
+
+    SIGNOFF PASS ovada_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    make signoff-eco exit 0
+    make handoff-eco exit 0
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ovada_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS ovada: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The first line is ``make signoff-eco``'s recorded run, the last two the release runs. With G7's
+98 minutes for ``make signoff`` of the released chip, a whole ``make signoff`` from a clean checkout
+takes about 2 hours 40 minutes here, ``make handoff`` about 6 minutes, and the two release runs
+about 37 minutes side by side. G8 resumed from G7's build because G7 had already run in this
+session.
+
+Every own check passed on the ECO's database and netlist: floorplan (the utilization printed and
+not judged on a routed database), routing layers, scan flush through the 16 chains, self-test with
+the kit's SRAM models (2 seeds), four-state reset (8 runs), FIFO latency (3 stages), the clock
+trees (equal to G7's), scan-in hold (5.133 / 2.037 ns), hold buffers (398, 1.04%) and the filled
+rows. The floorplan check still counts the two spares that the change uses among the 319. The
+hand-off checks passed: both timing models within 2 ps of flat timing, the LEF and each SPEF
+complete, and the eight hold reports equal to sign-off's.
 
 Two earlier starts of the same procedure were stopped and are not release runs. The first, at
 1eb7794's parent c7ddace, was stopped during sign-off when the own floorplan check was found to
