@@ -331,5 +331,10 @@ Not run or open
 The rounds of the hazard case aim the ``LATENCY`` write at the first cycle after ``running`` falls
 with this bench's clock phases, which are tighter than the specification's two to three cycles of
 ring latency. The run at ``L`` = 4 meets a true latency of 8 in this bench, which the generator
-checks does not change its outcome. The same mutant in the ring's request copy survives as in
-release 1.0.1.
+checks does not change its outcome. The round with ``L`` raised during clear map, like the raise by 14, passes on
+release 1.0 too, because the ring can reach the map only in the natural order there (clear map at
+the first accepted cycle, then ``LATENCY`` about 255 cycles later), so it shows the outcome and does
+not tell the releases apart. A stale compare on release 1.0 shows only where the bench's random
+idle word differs from the expected data, which it misses with a chance of 2^-16 per vector; the
+released RTL and netlist failed with every seed tried (1, 2, 3 and 7 on the RTL, 1 and 2 on the
+netlist). The same mutant in the ring's request copy survives as in release 1.0.1.
