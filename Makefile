@@ -218,14 +218,24 @@ own-checks:
 	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; exit $$status
 
-# Full sign-off from a clean checkout, for the released chip and then for its ECO: each has a
-# main run with the functional workload, a second with the shift workload for power and IR, and
-# the own checks on its final netlist and database. The ECO runs even when the chip's sign-off
-# fails, and make exits non-zero while any part fails.
+# Full sign-off from a clean checkout, for the released chip and for its ECO: each has a main run
+# with the functional workload, a second with the shift workload for power and IR, and the own
+# checks on its final netlist and database. Both layouts are built first, one stage at a time; the
+# two sign-offs then run side by side, each into its own log, whose last lines are shown after.
+# The ECO's sign-off runs even when the chip's fails, and make exits non-zero while any part fails.
+SIGNOFF_LOGS := build/signoff_logs
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-chip || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory $(FINAL_GDS) build/flow/6_final.v || status=1; \
+	$(MAKE) --no-print-directory eco-gds $(ECO)/7_final.v $(ECO)/1_synth.v $(ECO_SRC)/design.json || status=1; \
+	$(MAKE) --no-print-directory signoff-chip > $(SIGNOFF_LOGS)/chip.log 2>&1 & chip=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	wait $$chip || { status=1; echo "signoff-chip FAILED"; }; \
+	wait $$eco || { status=1; echo "signoff-eco FAILED"; }; \
+	for part in chip eco; do echo "== $(SIGNOFF_LOGS)/$$part.log (last lines)"; \
+	    grep -E "SIGNOFF|FAILED|PASS|FAIL" $(SIGNOFF_LOGS)/$$part.log | tail -n 40; done; \
+	cat $(ECO)/start_base.txt || status=1; \
 	exit $$status
 
 signoff-chip: $(FINAL_GDS) build/flow/6_final.v

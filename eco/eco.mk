@@ -25,7 +25,8 @@ endef
 $(eval $(call eco_stamp,source,$(ECO_PATCH) eco/relocate.py $(ECO_RELEASED_FILES)))
 $(eval $(call eco_stamp,synth,$(ECO)/source.hash eco/config.mk flow/config.mk))
 $(eval $(call eco_stamp,nets,$(FLOW_BUILD)/6_final.v eco/find_nets.py))
-$(eval $(call eco_stamp,connect,$(FLOW_BUILD)/6_final.odb $(ECO)/nets.tcl $(STAGE_COMMON) eco/connect.tcl))
+$(eval $(call eco_stamp,connect,$(FLOW_BUILD)/6_final.odb $(ECO)/nets.tcl $(STAGE_COMMON) eco/connect.tcl \
+    eco/start_base.py eco/released_bases.txt))
 $(eval $(call eco_stamp,antenna,$(ECO)/7_1_connect.odb $(STAGE_COMMON) eco/antenna.tcl))
 $(eval $(call eco_stamp,final,$(ECO)/7_2_antenna.odb $(STAGE_COMMON) eco/final.tcl))
 
@@ -64,8 +65,10 @@ $(ECO)/nets.tcl: $(ECO)/nets.hash
 # Spares connected and the touched nets routed again
 $(ECO)/7_1_connect.odb: $(ECO)/connect.hash
 	@mkdir -p $(ECO)/logs
+	python3 eco/start_base.py $(FLOW_BUILD)/6_final.odb eco/released_bases.txt $(ECO)/start_base.txt \
+	    > $(ECO)/logs/7_1_connect.log 2>&1 || { cat $(ECO)/logs/7_1_connect.log; exit 1; }
 	$(ECO_ENV) START_ODB=$(abspath $(FLOW_BUILD)/6_final.odb) ECO_NETS=$(abspath $(ECO)/nets.tcl) STAGE_OUTPUT=7_1_connect \
-	    $(OPENROAD_RUN) eco/connect.tcl > $(ECO)/logs/7_1_connect.log 2>&1 || { tail -30 $(ECO)/logs/7_1_connect.log; exit 1; }
+	    $(OPENROAD_RUN) eco/connect.tcl >> $(ECO)/logs/7_1_connect.log 2>&1 || { tail -30 $(ECO)/logs/7_1_connect.log; exit 1; }
 
 $(ECO)/7_2_antenna.odb: $(ECO)/antenna.hash
 	$(ECO_ENV) STAGE_INPUT=7_1_connect STAGE_OUTPUT=7_2_antenna $(OPENROAD_RUN) eco/antenna.tcl \
@@ -98,6 +101,7 @@ signoff-eco: $(ECO)/7_final.gds $(ECO)/7_final.v $(ECO)/1_synth.v $(ECO_SRC)/des
 	signoff run signoff/ovada_eco.toml -j $(JOBS) --only power,ir -D power_mode=shift \
 	    -D power_workload=test=shift,cases=cases --out $(ECO_SHIFT) || status=1; \
 	$(MAKE) own-checks $(ECO_CHECKS) || status=1; \
+	cat $(ECO)/start_base.txt; \
 	exit $$status
 
 # Source checks of the ECO for CI: the patched bench on the patched RTL

@@ -115,8 +115,13 @@ read_constraints capture
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 
 # Legal placement
+# No optimize_mirroring. In release 1.0.1 (run G7) it mirrored 12,663 cells and took the placed
+# half-perimeter wire length from 2,013,242.1 to 1,983,832.8 um (-1.5%), but the installed
+# detailed placer does not repeat it: four runs of this stage from one input database, at one
+# thread count on one machine, gave three different results, and every later stage, the masks
+# included, followed the one it gave. A rebuild of the released chip from a clean checkout must give its masks, which is
+# worth more than 1.5% of placed wire length on a design that routes without overflow.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Tie cells and their worst fanout

@@ -270,7 +270,9 @@ start = time.time()
 tasks = [(group_index, tile) for group_index in range(len(groups)) for tile in tiles(group_index)]
 counts = {}
 with multiprocessing.get_context("fork").Pool(threads) as pool:
-    for group_index, sites in pool.imap_unordered(fill_tile, tasks, chunksize=4):
+    # Results are taken in task order, whatever order the processes finish in, so that a rebuild
+    # inserts the shapes in the same order and writes the same bytes.
+    for group_index, sites in pool.imap(fill_tile, tasks, chunksize=4):
         name, passes = groups[group_index][:2]
         for pass_index, x, y in sites:
             for number, datatype, box in passes[pass_index][0]:
@@ -284,4 +286,6 @@ empty = [name for name, _, _, _, _ in groups if counts.get(name, 0) == 0]
 if empty:
     fail(f"no fill on {' '.join(empty)}")
 
-layout.write(final_path)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(final_path, options)

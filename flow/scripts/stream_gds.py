@@ -113,6 +113,9 @@ output.dbu = layout.dbu
 output_top = output.create_cell(top_name)
 output_top.copy_tree(top)
 
-output.write(out_gds)
+# No time stamps, so that a rebuild writes the same bytes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(out_gds, options)
 print(f"{top_name}: {len(masters)} masters, {top.child_instances()} instances, {len(used_vias)} via types, "
       f"{output.cells()} cells written to {out_gds}")

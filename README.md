@@ -42,7 +42,7 @@ the 200 x 200 um keep-out.
 
 Figures of release 1.0.1 come from run G7 (`make signoff JOBS=8` and `make handoff JOBS=8` at
 commit 811c61c), and those of release 1.1 from run G8 (the ECO's part of `make signoff JOBS=8` and
-`make handoff-eco JOBS=8` at commit 1eb7794, on G7's finished build). Timing is sign-off's, with
+`make handoff-eco JOBS=8` at commit 2a69557, on G7's finished build). Timing is sign-off's, with
 extracted parasitics and 5% derates.
 
 | Target | Limit | Release 1.0.1 (G7) | Release 1.1 (G8) |
