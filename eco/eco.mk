@@ -52,7 +52,7 @@ $(ECO)/1_synth.v: $(ECO)/synth.hash $(ECO_SRC)/design.json
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath eco/config.mk) WORK_HOME=$(ECO_ORFS) \
 	    NUM_CORES=$(NUM_CORES) do-yosys-canonicalize do-yosys > $(ECO)/logs/1_synth.log 2>&1 \
 	    || { tail -30 $(ECO)/logs/1_synth.log; exit 1; }
-	cp $(ECO_ORFS)/results/ihp-sg13g2/ovada_chip/base/1_2_yosys.v $@
+	python3 flow/scripts/netlist_paths.py $(ECO_ORFS)/results/ihp-sg13g2/ovada_chip/base/1_2_yosys.v $@ $(FLOW_HOME) $(CURDIR)
 
 eco-synth: $(ECO)/1_synth.v
 

@@ -4,7 +4,7 @@
     python3 eco/start_base.py START_ODB RECORD OUTPUT
 
 RECORD lists the sha256 of each released chip's final database, one release a line:
-'SHA256 RELEASE RUN COMMIT', with '#' starting a comment. The line written to OUTPUT and to
+'SHA256 RELEASE RUN COMMIT', the run and commit that first built it, with '#' starting a comment. The line written to OUTPUT and to
 standard output names the release whose database the ECO starts from, or says that it starts
 from none of them. A database that is not released does not stop the ECO, since a rebuild can
 still sign off; an unreadable record or database does.
@@ -39,7 +39,7 @@ if not releases:
 if start_hash in releases:
     release, run, commit = releases[start_hash]
     verdict = (f"ECO start database {start} sha256 {start_hash}: the released base of release {release} "
-               f"(run {run}, commit {commit})")
+               f"(first built in run {run} at commit {commit})")
 else:
     names = ", ".join(fields[0] for fields in releases.values())
     verdict = (f"ECO start database {start} sha256 {start_hash}: NOT a released base (recorded: {names}); "

@@ -51,7 +51,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	    NUM_CORES=$(NUM_CORES) do-yosys-canonicalize do-yosys > $(FLOW_BUILD)/logs/1_synth.log 2>&1 \
 	    || { tail -30 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	python3 $(FLOW_SCRIPTS)/netlist_paths.py $(ORFS_RESULTS)/1_2_yosys.v $@ $(FLOW_HOME) $(CURDIR)
 	tail -n 80 $(ORFS_WORK)/reports/ihp-sg13g2/ovada_chip/base/synth_stat.txt > $(FLOW_BUILD)/1_synth_stat.txt
 
 # Our own OpenROAD stages
