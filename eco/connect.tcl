@@ -146,8 +146,10 @@ $compare_out connect $failing_n
 $nand setDoNotTouch 1
 $inverter setDoNotTouch 1
 
-# Wires of the touched nets only
-set touched [lsort -unique $touched]
+# Wires of the touched nets only, in the order of their names: sorted as object handles, which
+# name memory addresses, the order followed the process's memory layout, and two clones of one
+# commit in folders of different name lengths wrote the same routes into databases that differed.
+set touched [lmap name [lsort -unique [lmap net $touched {$net getName}]] {$block findNet $name}]
 set before [dict create]
 foreach net $touched {
     dict set before [$net getName] [wire_length $net]

@@ -18,8 +18,9 @@ ECO_RELEASED_FILES := $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__
 define eco_stamp
 $(ECO)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "threads $(NUM_CORES)"; for file in $(2); do echo "$$$$file"; cat "$$$$file"; done; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.new.XXXXXX); \
+	{ echo "threads $(NUM_CORES)"; for file in $(2); do echo "$$$$file"; cat "$$$$file"; done; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call eco_stamp,source,$(ECO_PATCH) eco/relocate.py $(ECO_RELEASED_FILES)))

@@ -22,13 +22,16 @@ place: $(foreach mode,$(TIMING_MODES),$(FLOW_BUILD)/3_4_place_$(mode).rpt) $(FLO
 
 # Content stamps
 # A stage reruns when the hash of its inputs changes, never for a newer date alone. The hash file is
-# recomputed on every call and replaced only when it differs, and each stage depends on it.
+# recomputed on every call, into a temporary file of its own so that two makes side by side (the
+# sign-offs of make signoff) don't collide, and replaced only when it differs; each stage depends
+# on it.
 # $(1) stamp name, $(2) input files
 define content_stamp
 $(FLOW_BUILD)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "threads $(NUM_CORES)"; for file in $(2); do echo "$$$$file"; cat "$$$$file"; done; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.new.XXXXXX); \
+	{ echo "threads $(NUM_CORES)"; for file in $(2); do echo "$$$$file"; cat "$$$$file"; done; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk))

@@ -1,0 +1,189 @@
+D1: does the flow repeat?
+=========================
+
+Question
+--------
+
+A clean-checkout rebuild of release 1.1 at 9c86acb, on another machine of the project's kind,
+passed every sign-off and hand-off check, but its released chip was not release 1.0.1's: its
+figures equalled those of the clean rebuild of release 1.0 (803384b) to the last digit and
+differed from G7's::
+
+    Figure                                  G7 (1.0.1)     rebuild of 803384b   rebuild of 9c86acb
+    HPWL after detailed placement (um)      1,983,832.8    1,983,837.1          1,983,837.1
+    setup_slack_ns                          0.105976       0.089123             0.089123
+    hold_slack_ns                           0.048146       0.041023             0.041023
+    cell_area_um2                           612,188        611,939.06           611,939.06
+
+G7's record had already found that ``optimize_mirroring`` in ``3_4_place`` gave three different
+results in four runs from one input at one thread count on this machine. The ECO starts from
+whatever ``build/flow/6_final.odb`` a build holds, so a rebuilt release 1.1 was metal-only only
+against a rebuilt base, whose base layers differ from release 1.0.1's masks.
+
+What mirroring was worth
+------------------------
+
+From G7's ``3_4_place`` log (run G7, commit 811c61c)::
+
+    legalized HPWL        2013242.1 u
+    [INFO DPL-0020] Mirrored 12663 instances
+    [INFO DPL-0021] HPWL before          2013242.1 u
+    [INFO DPL-0022] HPWL after           1983832.8 u
+    [INFO DPL-0023] HPWL delta               -1.5 %
+
+So mirroring shortened the placed half-perimeter wire length by 29,409 um, 1.5%. Leaving it out
+is the change at beeaf49: the placement stage ends with ``detailed_placement`` and
+``check_placement``. The comment in ``flow/scripts/place.tcl`` gives this gain as the reason.
+What the wire length became further on, from the logs of run D1 against G7's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G7 (with mirroring)
+     - D1 (without)
+   * - placed HPWL after ``3_4_place`` (um)
+     - 1,983,832.8
+     - 2,013,242.1
+   * - ``5_1_grt`` total wire length, ``GRT-0018`` (um)
+     - 3,642,120
+     - 3,640,874
+   * - detailed-route wire length after ``5_2_route`` (um)
+     - 2,900,716
+     - 2,903,081
+   * - antenna rounds (violations)
+     - 22, 2, 0
+     - 21, 1, 1, 1, 0
+   * - antenna diodes
+     - 158
+     - 208
+   * - filler cells
+     - 123,190
+     - 123,218
+   * - setup, func, slow, in ``5_3_eco_slow`` before / after its repair (flow's extraction, ns)
+     - -0.661 / 0.116
+     - -0.223 / 0.111
+   * - the same in ``5_7_eco2_slow``
+     - 0.154 / 0.154
+     - -0.026 / 0.082
+
+The routed wire length grew by 0.08%, and global routing's estimate shrank by 0.03%: the gain
+that mirroring showed in placed HPWL did not reach the routes. Sign-off figures without mirroring
+are those of release run G9 (see its record).
+
+Run D1
+------
+
+Two fresh clones of beeaf49, D1a and D1b, each with an empty ``build/`` of its own, ran ``make
+gds eco-gds eco-synth JOBS=8`` side by side on this machine: 48 min 53 s and 48 min 47 s. That is
+every stage of the released chip from synthesis to its GDS, and the ECO's synthesis, net finder,
+three stages and GDS. ``scripts/compare_builds.py`` then compared the two builds file by file, in
+flow order (sha256; a GDS whose bytes differ is compared again by content)::
+
+    file                         result             sha256 in D1a / D1b
+    flow/1_synth.v               DIFFERS            c1d304f6f29c58ff / 1793f7baf25f4d19
+    flow/2_1_floorplan.odb       equal              e51a7a3dc25b462d / e51a7a3dc25b462d
+    flow/2_2_scan.odb            equal              c900ad6e7fd251bd / c900ad6e7fd251bd
+    flow/2_3_pdn.odb             equal              c0595959510dda4d / c0595959510dda4d
+    flow/3_1_gpl.odb             equal              6bac5c953a998bb1 / 6bac5c953a998bb1
+    flow/3_2_stitch.odb          equal              765b3f2ba9882fc3 / 765b3f2ba9882fc3
+    flow/3_3_spares.odb          equal              a953d35a15289a4a / a953d35a15289a4a
+    flow/3_4_place.odb           equal              6f93a797427d56b4 / 6f93a797427d56b4
+    flow/4_1_cts.odb             equal              1afed4f17c17f4bb / 1afed4f17c17f4bb
+    flow/4_2_func_slow.odb       equal              678fa012241293e6 / 678fa012241293e6
+    flow/4_3_func_fast.odb       equal              e194eab71664555c / e194eab71664555c
+    flow/4_4_capture_slow.odb    equal              449b380fbb5a1226 / 449b380fbb5a1226
+    flow/4_5_capture_fast.odb    equal              c19b02e6456365eb / c19b02e6456365eb
+    flow/4_6_shift_slow.odb      equal              26624bde13a0051c / 26624bde13a0051c
+    flow/4_7_shift_fast.odb      equal              26624bde13a0051c / 26624bde13a0051c
+    flow/4_8_mbist_slow.odb      equal              26624bde13a0051c / 26624bde13a0051c
+    flow/4_9_mbist_fast.odb      equal              3dd3dfeda8ffde02 / 3dd3dfeda8ffde02
+    flow/5_1_grt.odb             equal              28fa4ed5b15dbe7b / 28fa4ed5b15dbe7b
+    flow/5_2_route.odb           equal              dc5f50140dafce27 / dc5f50140dafce27
+    flow/5_3_eco_slow.odb        equal              e39a380a93b0c049 / e39a380a93b0c049
+    flow/5_4_eco_typ.odb         equal              77418422f9796e74 / 77418422f9796e74
+    flow/5_5_eco_fast.odb        equal              cc8e83f756f4900e / cc8e83f756f4900e
+    flow/5_6_eco_route.odb       equal              719956cd4f54af29 / 719956cd4f54af29
+    flow/5_7_eco2_slow.odb       equal              2b7858189414fe8e / 2b7858189414fe8e
+    flow/5_8_eco2_typ.odb        equal              5faba456d478df2c / 5faba456d478df2c
+    flow/5_9_eco2_fast.odb       equal              a7d821099a86404c / a7d821099a86404c
+    flow/5_10_eco2_route.odb     equal              86f55417b6e22a5d / 86f55417b6e22a5d
+    flow/5_11_antenna.odb        equal              9a38ccdc177f9692 / 9a38ccdc177f9692
+    flow/6_final.odb             equal              9a38ccdc177f9692 / 9a38ccdc177f9692
+    flow/6_final.def             equal              adce0d4411a4061a / adce0d4411a4061a
+    flow/6_final.v               equal              be04442f835daed6 / be04442f835daed6
+    flow/6_stream.gds            equal              28689ffc86dae5e4 / 28689ffc86dae5e4
+    flow/6_final.gds             equal              4e21d0695c74df58 / 4e21d0695c74df58
+    eco/1_synth.v                DIFFERS            04aa84d2265291b8 / e94dde9988302df2
+    eco/nets.tcl                 equal              9459e9971b620c04 / 9459e9971b620c04
+    eco/7_1_connect.odb          equal              70dc15991566518e / 70dc15991566518e
+    eco/7_2_antenna.odb          equal              70dc15991566518e / 70dc15991566518e
+    eco/7_final.odb              equal              70dc15991566518e / 70dc15991566518e
+    eco/7_final.def              equal              ae260854d4427666 / ae260854d4427666
+    eco/7_final.v                equal              d5b70616125efc15 / d5b70616125efc15
+    eco/7_stream.gds             equal              ce42c30349d94357 / ce42c30349d94357
+    eco/7_final.gds              equal              0830749db36c3461 / 0830749db36c3461
+    first stage that differs: flow/1_synth.v
+    COMPARE FAIL: 40 of 42 files equal
+
+Equal hashes of two stages (``4_6`` to ``4_8``, ``5_11`` and ``6_final``, ``7_1`` to
+``7_final``) are stages that changed nothing in the database: the shift and mbist repairs found
+nothing to mend, ``6_final`` writes its input again with its views, and the ECO's antenna stage
+found no violation.
+
+Every database, DEF, netlist and GDS from the floorplan on was equal byte for byte, the two final
+GDS included. The GDS are equal as bytes because the two writers no longer stamp the time and the
+fill's shapes are inserted in task order (both at beeaf49).
+
+The one stage that differed was synthesis, in both synthesized netlists, and in nothing but the
+source paths of Yosys's ``src`` attributes, which name the clone's folder::
+
+    4c4
+    < (* src = "../../../work/det_e1/rtl/ovada_chip.v:3.8" *)
+    ---
+    > (* src = "../../../work/det_e2/rtl/ovada_chip.v:3.8" *)
+
+The floorplan stage reads no ``src`` attribute, so its database was equal. From 8b9fb99 the
+synthesis recipes write the netlist through ``flow/scripts/netlist_paths.py``, which makes every
+path inside the checkout relative to it (``rtl/ovada_chip.v:3.8``) and leaves the tool's own
+paths as they are. Run on the two netlists above it gave two equal files; it fails on a netlist
+with no ``src`` attribute.
+
+Both builds' ``3_3_spares.odb`` are also equal byte for byte to G7's (``a953d35a...``). So from
+one ``3_3_spares.odb`` content, the stages through ``6_final`` and the GDS ran twice, each in its
+own build folder at eight threads, and gave equal results, and the stages before it repeated as
+well. That is the question of this record answered for this machine: without
+``optimize_mirroring`` the flow repeats exactly at a pinned thread count, except for the
+checkout's path in the synthesized netlists, which 8b9fb99 removes. Whether another thread count
+gives the same layout was not tried; the thread count is part of every stage's stamp. Two other
+machines were not compared in this run.
+
+Release 1.0.2's base
+--------------------
+
+D1's final database, sha256 ``9a38ccdc177f9692922dc501f86d3e638f4ea198a2ae08c3782ff962c7b942aa``,
+is recorded in ``eco/released_bases.txt`` as release 1.0.2's (first built in run D1 at beeaf49).
+Before that line was added, the ECO's first stage in D1 logged::
+
+    ECO start database build/flow/6_final.odb sha256 9a38ccdc...: NOT a released base (recorded: 1.0.1); the ECO is metal-only against this database only, not against a released chip's masks
+
+Release run G9 and the second clean build D2, both at 8b9fb99, are compared in G9's record.
+
+The compare script fails as it must
+-----------------------------------
+
+On a GDS written again with time stamps and one layer's shapes in reverse order, against the
+original, and on one with one shape of that layer removed (``6_stream.gds`` of G7, copies made
+with KLayout), with no ``6_final.gds`` in either folder::
+
+    flow/6_stream.gds            equal content      6409a017cdb846e2 / 2f7666c1148c63be
+    flow/6_final.gds             MISSING            .../a/flow/6_final.gds .../b/flow/6_final.gds
+    first stage that differs: flow/6_final.gds
+    COMPARE FAIL: 1 of 2 files equal
+
+    flow/6_stream.gds            DIFFERS            6409a017cdb846e2 / 5d6292ad797afcae
+    flow/6_final.gds             MISSING            .../a/flow/6_final.gds .../c/flow/6_final.gds
+    first stage that differs: flow/6_stream.gds
+    COMPARE FAIL: 0 of 2 files equal
+
+Both exited with status 1.
