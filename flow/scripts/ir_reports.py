@@ -1,6 +1,8 @@
 # Per-mode static IR reports and drop maps from sign-off's power and IR output
 #
 # $PYTHON_EXE flow/scripts/ir_reports.py DEF LIMITS OUT_DIR MODE=SIGNOFF_DIR [MODE=SIGNOFF_DIR ...]
+#
+# The database is the one beside the DEF (same name, .odb); each sign-off output must have read it.
 
 import csv
 import json
@@ -63,7 +65,7 @@ def read_floorplan(def_path):
 
 
 # Workload, power and the IR check's verdict from report.json
-def read_report(directory, mode):
+def read_report(directory, mode, database):
     path = directory / "report.json"
     try:
         report = json.loads(read_text(path))
@@ -71,11 +73,11 @@ def read_report(directory, mode):
         ir = report["checks"]["ir"]
         figures = {name: entry["value"] for name, entry in power["figures"].items()}
         total_text = next(item["text"] for item in power["items"] if item["name"] == "total")
-        odb_hash = report["inputs"].get("build/flow/6_final.odb", "not recorded")
+        odb_hash = report["inputs"][database]
     except InputError:
         raise
     except (ValueError, KeyError, TypeError, StopIteration) as error:
-        raise InputError(f"{path} is not a sign-off report with power and IR checks ({error!r})")
+        raise InputError(f"{path} is not a sign-off report of {database} with power and IR checks ({error!r})")
     found = re.search(r"on the run (.+), mode (\S+), corner (\S+)$", total_text)
     if found is None:
         raise InputError(f"{path}: cannot read the workload from '{total_text}'")
@@ -263,8 +265,8 @@ def write_map(path, title, drops_mv, die, keepouts):
     image.write_png(str(path))
 
 
-def write_report(out_dir, mode, directory, die, keepouts, limit_pct):
-    report = read_report(directory, mode)
+def write_report(out_dir, mode, directory, database, die, keepouts, limit_pct):
+    report = read_report(directory, mode, database)
     supply = read_supply(directory)
     cells = read_instances(directory)
     rails = {rail: read_drops(directory, rail, supply) for rail in RAILS}
@@ -277,7 +279,7 @@ def write_report(out_dir, mode, directory, die, keepouts, limit_pct):
         f"Static IR drop, mode {mode}",
         "",
         f"Sign-off output   {directory}",
-        f"Database          build/flow/6_final.odb, sha256 {report['odb_hash']}",
+        f"Database          {database}, sha256 {report['odb_hash']}",
         f"Workload          {report['workload']} in mode {mode}, activity over {figures['workload_ns']:.1f} ns, "
         f"power at {report['corner']}",
         f"Power             {total_mw:.2f} mW in all, {pad_mw:.2f} mW in the pads, "
@@ -338,10 +340,12 @@ def main(arguments):
     except (tomllib.TOMLDecodeError, KeyError, TypeError, ValueError) as error:
         raise InputError(f"{limits_path} gives no limits.ir_drop_pct ({error!r})")
     die, keepouts = read_floorplan(def_path)
+    # The database beside the DEF, whose sign-off the reports must come from
+    database = str(Path(def_path).with_suffix(".odb"))
     out_dir.mkdir(parents=True, exist_ok=True)
     for entry in arguments[3:]:
         mode, directory = entry.split("=", 1)
-        write_report(out_dir, mode, Path(directory), die, keepouts, limit_pct)
+        write_report(out_dir, mode, Path(directory), database, die, keepouts, limit_pct)
 
 
 try:
