@@ -1507,3 +1507,23 @@ In run G8 the change used ``spare_21_inv_0`` and ``spare_21_nand2_0``, 134.8 um 
 and the six touched nets gained 384.6 um of wire. The paths through the new gates kept 2.30 ns of
 setup slack at the slow corner (3.05 ns before), the worst slack of the chip stayed at 0.106 ns,
 and sign-off's ``frozen`` check found no cell added, removed, moved or resized (G8's run record).
+
+Releases 1.0.2 and 1.1.1
+------------------------
+
+Release 1.0.1's placement stage ran ``optimize_mirroring``, which gave one of three results from
+one input, so a clean checkout rebuilt a chip whose base layers differed from the release's, and
+an ECO on it was metal-only against that rebuilt chip only. Release 1.0.2 is the flow change
+alone, with release 1.0's RTL and bench locked as released: the placement stage leaves the
+mirroring out (1.5% of placed wire length in G7, none of it left after routing), the GDS writers
+stamp no time and insert fill in a fixed order, the synthesized netlists name their sources
+relative to the checkout, and the ECO routes its touched nets in name order. Release 1.1.1 is
+release 1.1's patch and ECO scripts on release 1.0.2's database, and uses the same spare cells.
+Two clean builds of one commit give equal databases, DEF and GDS at every stage (runs D1, D2 and
+the release run's record). The ECO's first stage logs the sha256 of its start database and names
+the release whose final database it is, from ``eco/released_bases.txt``, or says that it is none.
+
+In run G9 the change took the same two spares; the touched nets gained 376.8 um of wire, and the
+detailed router also moved two neighbouring nets on Metal1 to Metal3, so eight nets were
+rerouted. The paths through the new gates kept 1.88 ns of setup slack at the slow corner, and
+``frozen`` again found no cell added, removed, moved or resized (G9's run record).

@@ -167,7 +167,60 @@ Before that line was added, the ECO's first stage in D1 logged::
 
     ECO start database build/flow/6_final.odb sha256 9a38ccdc...: NOT a released base (recorded: 1.0.1); the ECO is metal-only against this database only, not against a released chip's masks
 
-Release run G9 and the second clean build D2, both at 8b9fb99, are compared in G9's record.
+Run D2, and what it found
+-------------------------
+
+At 8b9fb99 (netlist paths, release 1.0.2's hash recorded), two more fresh clones ran side by
+side: the first start of release run G9 (``make signoff JOBS=8``, in ``/work/g9``) and D2 (``make
+gds eco-gds eco-synth JOBS=8``, in ``/work/d2``, 51 min). Their builds were equal in all 42 files,
+synthesis included::
+
+    first stage that differs: none
+    sha256 flow/6_final.odb: 9a38ccdc177f9692922dc501f86d3e638f4ea198a2ae08c3782ff962c7b942aa
+    sha256 flow/6_final.def: adce0d4411a4061a22558523ae2b99c54da8f765fd75fd595fe9927681a74b5f
+    sha256 flow/6_final.gds: 4e21d0695c74df58b66d56792aedee9a62d0b2942091cbc692da5e08e2087cda
+    sha256 eco/7_final.odb: 33f8c7d29b465095b722dd0830e0a80d6cfbd14b8256a3011ec88bd19204b965
+    sha256 eco/7_final.def: ae260854d4427666511661b2854bf4d1553f624e91f12563a4502f03302a5034
+    sha256 eco/7_final.gds: 0830749db36c346182f2dc54474ba865c0ee37c6caadb666121e30ccce5b80ac
+    COMPARE PASS: 42 of 42 files equal
+
+The released chip's final database equalled D1's, so the recorded hash held, and the ECO's first
+stage logged::
+
+    ECO start database build/flow/6_final.odb sha256 9a38ccdc...: the released base of release 1.0.2 (first built in run D1 at commit beeaf49)
+
+D1 against D2, two commits whose chip and ECO stages had equal inputs, differed in the two
+synthesized netlists (the clones' paths, as above) and in the ECO's three databases, while the
+ECO's DEF, netlist and GDS were equal::
+
+    eco/7_1_connect.odb          DIFFERS            70dc15991566518e / 33f8c7d29b465095
+    eco/7_2_antenna.odb          DIFFERS            70dc15991566518e / 33f8c7d29b465095
+    eco/7_final.odb              DIFFERS            70dc15991566518e / 33f8c7d29b465095
+
+The logs of ``7_1_connect`` differed only in the order of the touched-net table: D1 listed
+``eco_failing`` and the two spare tie nets first, D2 last. ``eco/connect.tcl`` sorted the touched
+nets with ``lsort -unique`` on their object handles, whose text names a memory address, and
+then took their wires off and routed them in that order. The order thus followed the process's
+memory layout, which can shift with anything in its environment; the two clones lay in folders
+of different name lengths (``/work/det_e1``, ``/work/d2``). The routes came out equal this time,
+but the databases stored them in another order, and nothing made equal routes certain. From
+9450b9a the touched nets are sorted by name. (That commit's message says the two builds were of
+one commit; they were of beeaf49 and 8b9fb99, whose ECO stages had the same inputs.) No other
+stage script sorts object handles: ``eco.tcl`` sorts net names, the rest sort numbers or names.
+
+The same first start of G9 also stopped at once in sign-off: ``make signoff`` now runs the chip's
+and the ECO's sign-offs side by side, and both sub-makes recomputed the shared content stamps
+into the same temporary file::
+
+    mv: cannot stat 'build/flow/synth.hash.new': No such file or directory
+    make[1]: *** [flow/flow.mk:36: build/flow/synth.hash] Error 1
+
+From 9450b9a each stamp is computed into a temporary file of its own (``mktemp``) and replaced
+only when it differs. Six makes started at once on one stamp left no stray file and rebuilt
+nothing; a changed input still rebuilt the target. The first G9 start was stopped and its build
+kept as G9a; its chip database, equal to D1's and D2's, was signed off on its own
+(``signoff run signoff/ovada.toml``, not a release run) while release run G9 began again at
+9450b9a.
 
 The compare script fails as it must
 -----------------------------------

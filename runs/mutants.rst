@@ -175,3 +175,14 @@ over all modules (2 more proved equivalent) and 19 of 20 in control logic, with 
 survivor as release 1.0.1: the ring's ``new_request`` held at 1 in the request-data logic. The
 draw did not pick the mutant that drops ``running`` from the new compare enable. That mutant is
 the released RTL itself, on which ``test=late_latency`` fails (run record G8, The hazard case).
+
+Releases 1.0.2 and 1.1.1
+------------------------
+
+Run G9 signed off both with the same RTL and benches as releases 1.0.1 and 1.1. The released
+chip's draw caught 30 of 30 over all modules (2 more proved equivalent) and 19 of 20 in control
+logic (1 more equivalent), and the ECO's draw from the patched copy the same counts, each with the
+same survivor: the ring's ``new_request`` held at 1 in the request-data logic. The ECO's draw
+again did not pick the mutant that drops ``running`` from the new compare enable; the two mutants
+of its draw in an expression with ``running`` lie in the register file's start condition
+(``!running && !clearing``), and ``test=mbist`` caught both.

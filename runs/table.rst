@@ -2,7 +2,7 @@ Runs
 ====
 
 Mutant runs are recorded in `Mutants <mutants.rst>`_. ``signoff.csv`` holds the main figures
-of run G7 (rows ``ovada``) and of run G8 (rows ``ovada_eco``), written by ``make signoff``
+of run G9 (rows ``ovada``, release 1.0.2, and ``ovada_eco``, release 1.1.1), written by ``make signoff``
 (``signoff run --record``), against which later runs are compared. The ECO runs route only the
 touched nets with an incremental global route, whose overflow is not reported.
 
@@ -304,3 +304,43 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - 0
      - 55.8%, 31,544 cells
      - `Release 1.1 <g8_release.rst>`_
+   * - D1a, D1b (repeat)
+     - beeaf49
+     - two clean clones to both GDS, compared stage by stage
+     - not signed off
+     - 
+     - 
+     - 0
+     - not run
+     - 31,577 cells
+     - `Repeat <d1_repeat.rst>`_
+   * - G9a, D2 (repeat)
+     - 8b9fb99
+     - G9a stopped at sign-off (stamps collided), D2 to both GDS; compared; G9a's chip signed off on its own
+     - 0.10 / 0.10
+     - 0.0 / 0.0
+     - 0.05 / 0.06
+     - 0
+     - 0
+     - 56.3%, 31,577 cells
+     - `Repeat <d1_repeat.rst>`_
+   * - G9 (releases 1.0.2 and 1.1.1)
+     - 9450b9a
+     - GDS and ECO GDS, both sign-offs, own checks, hand-off, release
+     - 0.10 / 0.10
+     - 0.0 / 0.0
+     - 0.05 / 0.06
+     - 0
+     - 0
+     - 56.3%, 31,577 cells
+     - `Releases 1.0.2 and 1.1.1 <g9_release.rst>`_
+   * - D3 (repeat)
+     - 9450b9a
+     - second clean clone to both GDS, compared with G9
+     - not signed off
+     - 
+     - 
+     - 0
+     - not run
+     - 31,577 cells
+     - `Releases 1.0.2 and 1.1.1 <g9_release.rst>`_

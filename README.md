@@ -5,22 +5,23 @@ cycle of its 100 MHz core clock it sends one test vector (20-bit address, 16-bit
 strobes and a forwarded clock) to the device under test, compares the data that comes back
 against what it expected, and records fails in a bitmap and in row and column fail counters for
 redundancy analysis. A serial register ring configures it. The chip is built flat with its pad
-ring: 89 pads, ten SRAMs, 31,544 standard cells in the routed chip of run G7, and
+ring: 89 pads, ten SRAMs, 31,577 standard cells in the routed chip of run G9, and
 staggered-clock full scan in four groups of four chains.
 
 ![Routed chip](runs/layout.png)
 
-The picture is the routed chip of run G7, release 1.0.1 (2.81 mm die): fail bitmaps on the south
+The picture is the routed chip of run G9, release 1.0.2 (2.81 mm die): fail bitmaps on the south
 edge east of the analog keep-out, counters above them, the descriptor and scramble tables in the
 top row, the topology table and the delay line in the east strip.
 
-**Status: signed off.** Release 1.0.1 is run G7, built from a clean clone of commit 811c61c: `make
-signoff JOBS=8` gave SIGNOFF PASS in all four modes at three corners, every own check passed, and
-`signoff run signoff/ovada.toml --release` gave SIGNOFF PASS. Release 1.1, run G8, is release 1.0.1
-after a metal-only functional ECO that enables a compare only while a pattern runs: the ECO's
-sign-off gave SIGNOFF PASS, every own check passed on its database and netlist, and both release
-runs passed. One mutant still survives the testbench of both releases (see Targets), within the
-mutant bars. The runs are in [runs/table.rst](runs/table.rst).
+**Status: signed off.** Releases 1.0.2 and 1.1.1 are run G9, built from a clean clone of commit
+9450b9a: `make signoff JOBS=8` gave SIGNOFF PASS for the released chip and for its ECO in all four
+modes at three corners, every own check passed on both, and both `--release` runs gave SIGNOFF
+PASS. A second clean clone of the same commit built both layouts with every file equal, byte for
+byte, so a clean checkout rebuilds the releases exactly (hashes under Releases). Release 1.1.1
+is release 1.0.2 after a metal-only functional ECO that enables a compare only while a pattern
+runs. One mutant still survives the testbench of both releases (see Targets), within the mutant
+bars. The runs are in [runs/table.rst](runs/table.rst).
 
 ## RTL freeze
 
@@ -40,96 +41,123 @@ the 200 x 200 um keep-out.
 
 ## Targets and results
 
-Figures of release 1.0.1 come from run G7 (`make signoff JOBS=8` and `make handoff JOBS=8` at
-commit 811c61c), and those of release 1.1 from run G8 (the ECO's part of `make signoff JOBS=8` and
-`make handoff-eco JOBS=8` at commit 2a69557, on G7's finished build). Timing is sign-off's, with
-extracted parasitics and 5% derates.
+Figures of releases 1.0.2 and 1.1.1 come from run G9 (`make signoff JOBS=8` and `make handoff
+JOBS=8` at commit 9450b9a). Timing is sign-off's, with extracted parasitics and 5% derates. The
+figures of releases 1.0.1 (G7) and 1.1 (G8) are in their run records.
 
-| Target | Limit | Release 1.0.1 (G7) | Release 1.1 (G8) |
+| Target | Limit | Release 1.0.2 (G9) | Release 1.1.1 (G9) |
 |---|---|---|---|
 | Throughput | 1 vector and 1 fail-map update per cycle | 1 and 1 (workload run, RTL and both netlists) | 1 and 1 (workload run, patched RTL and both netlists) |
-| Setup, slow corner, 0.3 ns uncertainty | 10 ns | func 0.106 ns, mbist 0.106 ns, shift 0.166 ns, capture 0.106 ns; typical and fast corners met | unchanged: func 0.106 ns, mbist 0.106 ns, shift 0.166 ns, capture 0.106 ns; paths through the new gates at least 2.30 ns (func, slow) |
-| Hold, every mode, slow and fast corners | 0 ns | met, 0.048 ns at worst (fast); per-mode reports from `make handoff` equal sign-off's | unchanged, 0.048 ns at worst; the hand-off reports equal sign-off's |
+| Setup, slow corner, 0.3 ns uncertainty | 10 ns | func 0.100 ns, mbist 0.100 ns, shift 0.289 ns, capture 0.100 ns; typical and fast corners met | func 0.100 ns, mbist 0.100 ns, shift 0.289 ns, capture 0.100 ns; paths through the new gates at least 1.88 ns (func, slow) |
+| Hold, every mode, slow and fast corners | 0 ns | met, 0.047 ns at worst (fast); per-mode reports from `make handoff` equal sign-off's | met, 0.047 ns at worst; the hand-off reports equal sign-off's |
 | Output and input delays against the pins, each port with its bond pad | 4.5 ns, ring 20 ns, static 5 ns | met in every mode and corner | met in every mode and corner |
-| Insertion delay | 3.5 ns | 2.879 ns slow, 1.355 ns fast, in every mode (own report) | unchanged, 2.879 ns slow, 1.355 ns fast (own report) |
-| Skew per domain and shift group | 0.6 ns | func domain 0.407 ns; shift groups at most 0.310 ns; capture 0.351 ns, at the slow corner (own report) | unchanged, func 0.407 ns, shift groups at most 0.310 ns, capture 0.351 ns (own report) |
-| Hold buffers | under 8% of cell area, every mode | 398 buffers, 1.04% (own report) | 398 buffers, 1.04% (own report) |
-| Static IR drop, functional (march against a DUT failing every read) | 2% at 1.25 times the workload power | 0.439% (5.27 mV, VDD) | 0.439% (5.27 mV, VDD) |
-| Static IR drop, shift (random fill) | as above | 0.315% (3.78 mV, VDD) | 0.315% (3.78 mV, VDD) |
-| Power | | 129.5 mW (pads 86.2 mW) over the functional march, 74.9 mW (pads 49.8 mW) over a full shift load | 129.5 mW and 74.9 mW, as release 1.0.1 |
+| Insertion delay | 3.5 ns | 2.942 ns slow, 1.335 ns fast, in every mode (own report) | 2.942 ns slow, 1.335 ns fast (own report) |
+| Skew per domain and shift group | 0.6 ns | func domain 0.485 ns; shift groups at most 0.426 ns; capture 0.485 ns, at the slow corner (own report) | func 0.485 ns, shift groups at most 0.426 ns, capture 0.485 ns (own report) |
+| Hold buffers | under 8% of cell area, every mode | 402 buffers, 1.06% (own report) | 402 buffers, 1.06% (own report) |
+| Static IR drop, functional (march against a DUT failing every read) | 2% at 1.25 times the workload power | 0.436% (5.23 mV, VDD) | 0.436% (5.23 mV, VDD) |
+| Static IR drop, shift (random fill) | as above | 0.310% (3.73 mV, VDD) | 0.310% (3.73 mV, VDD) |
+| Power | | 129.5 mW (pads 86.2 mW) over the functional march, 74.8 mW (pads 49.8 mW) over a full shift load | 129.5 mW and 74.8 mW |
 | FIFO to fail status | 5 core cycles | 3 register stages (own check) | 3 register stages (own check) |
 | Scan shift | every chain of every group | flush passes through 16 chains of 322 to 349, checked against the integration notes, 15,716 shift edges and a capture (own check) | flush passes, the same 16 chains (own check) |
 | Four-state reset | no control output unknown | passes, 8 runs, netlist and RTL (own check) | passes, 8 runs (own check) |
 | Memory self-test on the final netlist | passes | passes with the bench's SRAM models (gatesim) and with the kit's SRAM models (own run) | passes with the bench's and with the kit's SRAM models |
-| Standard cells | about 30,000 | 23,776 synthesized (sign-off's count), 31,544 placed and routed, 319 of them spares | 23,770 synthesized from the patched RTL, 31,544 placed and routed; two spares now used |
-| Core utilization | 53% at RTL freeze | 53.0% frozen netlist; 55.3% placed, 55.8% routed | 55.8% routed, no cell added |
+| Standard cells | about 30,000 | 23,776 synthesized (sign-off's count), 31,577 placed and routed, 319 of them spares | 23,770 synthesized from the patched RTL, 31,577 placed and routed; two spares now used |
+| Core utilization | 53% at RTL freeze | 53.0% frozen netlist; 55.3% placed, 56.3% routed | 56.3% routed, no cell added |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% (patched copy) |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; survivor: the ring's new_request held at 1 in the request-data logic, which no pin shows | 30 of 30, 19 of 20, the same survivor; `test=late_latency` kills the mutant that drops `running` (G8 record) |
-| Slew, capacitance | Liberty limits | met; SRAM inputs held 0.1 ns under their limit by the ECO | met |
+| Slew, capacitance | Liberty limits | met | met |
 | DRC | no marker | no marker | no marker |
 | LVS | clean | clean | clean |
-| Antennas | none | none (158 diodes) | none (158 diodes, none added) |
-| Metal-only change (release 1.1) | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 and their vias unchanged; 6 nets rerouted |
+| Antennas | none | none (208 diodes) | none (208 diodes, none added) |
+| Metal-only change (release 1.1.1) | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 and their vias unchanged; 8 nets rerouted (6 touched, 2 neighbours) |
+| Exact rebuild | | a second clean clone gave the same database, DEF and GDS (run D3) | the same, for the ECO's database, DEF and GDS (run D3) |
 
 ## Releases
 
-### Release 1.0.1
+### Release 1.0.2
 
-Release 1.0.1 is run G7 at commit 811c61c. It has release 1.0's RTL and testbench, locked as
-released, and one flow change: the antenna stage ends its rounds on the router's own count and
-places the fillers once after the last round, and every stage that places fillers checks that
-each row is filled edge to edge. A clean-checkout rebuild of release 1.0 had ended with no fillers
-and failed DRC, and release 1.0 is replaced by 1.0.1. In a fresh clone of 811c61c with an empty
-`build/`, `make signoff JOBS=8` ran the flow to the GDS, sign-off (SIGNOFF PASS) and the own
-checks (all PASS) in 98 minutes, `make handoff JOBS=8` then wrote the hand-off views and reports
-in 3 minutes, with nothing changed in between, and `signoff run signoff/ovada.toml --release` on
-the same build gave SIGNOFF PASS (30 checks passed) in 23 minutes. The run record
-[runs/g7_release.rst](runs/g7_release.rst) gives the figures and the finding that led to it.
+Release 1.0.2 is release 1.0.1 with a flow that repeats: the RTL and the testbench are release
+1.0's, locked as released, and only the flow changed. Release 1.0.1's placement stage ran
+`optimize_mirroring`, which gave one of three results from one input in four runs on one machine,
+so that a clean checkout rebuilt a chip whose base layers were not the release's. The placement
+stage now leaves it out: in G7 it shortened the placed wire length by 1.5%, and none of that was
+left after routing (run D1's record). The GDS writers stamp no time and insert the fill in a
+fixed order, the synthesized netlists name their sources relative to the checkout, and the ECO
+routes its touched nets in name order. [runs/d1_repeat.rst](runs/d1_repeat.rst) gives the
+stage-by-stage comparisons that found each of these.
 
-To rebuild release 1.0.1, clone the repository, check out 811c61c, link or create an empty
-`build/`, and run `make signoff JOBS=8` then `make handoff JOBS=8` (at that commit `make signoff`
-builds the released chip alone).
+Release 1.0.2 and release 1.1.1 are run G9 at commit 9450b9a: in a fresh clone with an empty
+`build/`, `make signoff JOBS=8` (104 minutes, exit status 0), `make handoff JOBS=8` (5 minutes), and then `signoff
+run signoff/ovada_eco.toml --release` and `signoff run signoff/ovada.toml --release` side by side
+(36 minutes, both SIGNOFF PASS), with nothing changed in between. The run record is
+[runs/g9_release.rst](runs/g9_release.rst).
 
-A rebuild does not repeat the release's layout to the digit, on another machine or on this one.
-Pinning the thread count is not enough: `optimize_mirroring` in the placement stage gave three
-different results from one input at one thread count in four runs on one machine, and every
-later stage follows from it (G7's record). The figures above are the release's, from G7, and a
-rebuild must sign off on its own, as every stage checks its own result and fails loudly.
+### Release 1.1.1
 
-### Release 1.1
-
-Release 1.1 removes the one hazard that release 1.0 left to the tester (interface specification,
-Receive FIFO and receive valid): a compare acts only while `running` is 1, so a `LATENCY` write
-after a pattern affects the next pattern only. It is a metal-only ECO on release 1.0.1's routed
-database (plan, Release 1.1). The released RTL, testbench and flow stay as they are, so make still
-rebuilds release 1.0.1 unchanged. `eco/release_1_1.patch` (RTL, cases and bench) is applied to a
+Release 1.1.1 is release 1.1's change on release 1.0.2's database: the same patch
+(`eco/release_1_1.patch`), the same ECO stages, and the same spare cells. Release 1.1 removes the
+one hazard that release 1.0 left to the tester (interface specification, Receive FIFO and
+receive valid): a compare acts only while `running` is 1, so a `LATENCY` write after a pattern
+affects the next pattern only. It is a metal-only ECO on the released routed database (plan,
+Release 1.1). The released RTL, testbench and flow stay as they are; the patch is applied to a
 copy under `build/eco/src`, which is synthesized for the equivalence proof and simulated by the
 ECO's sign-off, `signoff/ovada_eco.toml`. The ECO connects a spare inverter and a spare NAND2 of
 cluster `spare_21`, routes only the touched nets again, and passes sign-off's `frozen` check with
-no cell added, removed, moved or resized. The masks that change are Metal1 to Metal5 and Via1 to
-Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as released.
-[runs/layout_eco.png](runs/layout_eco.png) shows the touched nets.
+no cell added, removed, moved or resized. The masks that change are Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1,
+TopVia2 and TopMetal2 stay as released. [runs/layout_eco.png](runs/layout_eco.png) shows the
+touched nets.
 
-Release 1.1 is run G8 at commit 2a69557. A fresh clone was seeded with G7's finished build of the
-released chip, whose stamps all matched, so no stage of it ran again. `make signoff-eco JOBS=8`
-built the ECO to its GDS, gave SIGNOFF PASS for `signoff/ovada_eco.toml` and passed every own check
-in 61 minutes, `make handoff-eco JOBS=8` wrote the views in 3 minutes and `make eco-paths JOBS=8`
-the touched-path report in 1 minute, with nothing changed in between. Then `signoff run
-signoff/ovada_eco.toml --release` (SIGNOFF PASS, 31 checks) and `signoff run signoff/ovada.toml
---release` (SIGNOFF PASS, 30 checks) ran side by side on that build in 37 minutes. The run record
-[runs/g8_release.rst](runs/g8_release.rst) gives the touched nets, their slack before and after,
-the frozen figures and the masks, and [runs/e1_eco_forms.rst](runs/e1_eco_forms.rst) the first form
-of the change, which missed setup. The new bench run `test=late_latency` fails on release 1.0.1's
-RTL and final netlist and passes on release 1.1's RTL and netlists.
+### Rebuilding the releases exactly
 
-To rebuild release 1.1 from a clean checkout, run `make signoff JOBS=8` then `make handoff JOBS=8`
-at the current commit. `make signoff` builds the released chip
-and its sign-off (`make signoff-chip`) and then the ECO and its sign-off (`make signoff-eco`), and
-exits non-zero while any part fails. On this machine the two parts take 98 and 61 minutes, `make
-handoff` about 6 minutes and the two release runs 37 minutes side by side, about 3 hours 20
-minutes in all. The targets are split so that a session can resume from a finished build of the
-released chip with `make signoff-eco JOBS=8` and `make handoff-eco JOBS=8`, which is how G8 was
-run after G7 in one session.
+A clean checkout of 9450b9a rebuilds releases 1.0.2 and 1.1.1 exactly: `make signoff JOBS=8` then
+`make handoff JOBS=8`, in a fresh clone with an empty `build/`. Later commits change no stage's
+input (only the IR reports' header and documents), so their clean builds should give the same
+files; that was checked for 9450b9a only. Run G9 and a second fresh clone of
+the same commit, run D3 (`make gds eco-gds eco-synth JOBS=8` in a folder of another name length),
+gave equal files at every stage, from the synthesized netlist to both GDS (`COMPARE PASS: 42 of 42 files equal`):
+
+| File | sha256 (runs G9 and D3) |
+|---|---|
+| `build/flow/6_final.odb` (release 1.0.2) | `9a38ccdc177f9692922dc501f86d3e638f4ea198a2ae08c3782ff962c7b942aa` |
+| `build/flow/6_final.def` | `adce0d4411a4061a22558523ae2b99c54da8f765fd75fd595fe9927681a74b5f` |
+| `build/flow/6_final.gds` | `4e21d0695c74df58b66d56792aedee9a62d0b2942091cbc692da5e08e2087cda` |
+| `build/eco/7_final.odb` (release 1.1.1) | `23812720c54fca716fc9e1f5a9e6d2407d2a0f6bcde37d85fe1abac1f2ce959f` |
+| `build/eco/7_final.def` | `ae260854d4427666511661b2854bf4d1553f624e91f12563a4502f03302a5034` |
+| `build/eco/7_final.gds` | `0830749db36c346182f2dc54474ba865c0ee37c6caadb666121e30ccce5b80ac` |
+
+`$PYTHON_EXE scripts/compare_builds.py BUILD_A BUILD_B` compares two builds so, stage by stage,
+and names the first stage that differs. The layout repeats at one thread count: `JOBS` is part of
+every stage's stamp, and other counts were not tried. It repeated in folders of different names
+on this machine; another machine of the project's kind was not tried at this commit.
+
+The ECO starts from whatever `build/flow/6_final.odb` the build holds. Its first stage,
+`7_1_connect`, logs the sha256 of that database and names the release whose final database it is,
+from `eco/released_bases.txt` (release 1.0.1's and 1.0.2's), or says that it is none and that the
+ECO is then metal-only against that database only. `make signoff` repeats the line at the end of
+its summary; a database that is not released does not fail the build, since a rebuild can still
+sign off. In G9 the line read:
+
+    ECO start database build/flow/6_final.odb sha256 9a38ccdc177f9692922dc501f86d3e638f4ea198a2ae08c3782ff962c7b942aa: the released base of release 1.0.2 (first built in run D1 at commit beeaf49)
+
+### Release 1.1 and release 1.0.1
+
+Release 1.0.1 is run G7 at commit 811c61c (antenna rounds that end on the router's own count,
+fillers placed once after the last round, and a row check in every stage that places fillers);
+it replaced release 1.0. Release 1.1 is run G8 at commit 2a69557, the ECO above on G7's own
+database, resumed in a fresh clone seeded with G7's finished build. Their records are
+[runs/g7_release.rst](runs/g7_release.rst) and [runs/g8_release.rst](runs/g8_release.rst).
+
+Release 1.0.1 stays rebuildable at 811c61c: clone the repository, check out 811c61c, link or create
+an empty `build/`, and run `make signoff JOBS=8` then `make handoff JOBS=8` (at that commit `make
+signoff` builds the released chip alone). That flow still runs `optimize_mirroring`, so the
+rebuild signs off on its own but does not repeat G7's layout: clean rebuilds of 803384b and of
+9c86acb on other machines of the project's kind gave figures equal to each other and different
+from G7's (setup 0.089 against 0.106 ns). A rebuild of release 1.1 at 2a69557 or at a later
+commit before beeaf49 is an ECO on such a rebuilt base: signed off, but not release 1.1's masks.
+A metal-only respin of release 1.1's or 1.0.1's masks must start from G7's own final database
+(sha256 `e0771585d90806ac20e76a0f0a142272e342170114361dba79a0d544f20936fe`), which the
+repository does not hold (it commits no database); placed at `build/flow/6_final.odb`, the ECO's
+first stage names it as release 1.0.1's base.
 
 ## Layout of the repository
 
@@ -140,8 +168,8 @@ run after G7 in one session.
 | `model/` | Python reference model, with a release setting, and the generator of `tests/cases/` |
 | `tests/cases/` | generated bench cases (ring programs, DUT faults, expected vectors and read-back) |
 | `flow/` | ORFS synthesis settings, the SDC for all four modes, our OpenROAD stages, the GDS scripts |
-| `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, hold buffers, filled rows) |
-| `eco/` | release 1.1: the patch of RTL, cases and bench, the ECO's stages, its net finder, touched-path report, layer comparison and picture |
+| `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, hold buffers, filled rows), and the stage-by-stage comparison of two builds |
+| `eco/` | releases 1.1 and 1.1.1: the patch of RTL, cases and bench, the ECO's stages, its net finder, the record of released bases and the check of its start database, touched-path report, layer comparison and picture |
 | `signoff/` | sign-off configurations of the released chip and of release 1.1, the specification's locked limits |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs, run records, layout picture |
@@ -161,13 +189,14 @@ PDK in `$PDK_ROOT`. `build/` holds every result and can be removed at any time.
 | `make place` | synthesis and our stages to `build/flow/3_4_place.odb`, with timing reports |
 | `make final` | clock trees, repair per mode and corner, global and detailed routing, antenna rounds, `build/flow/6_final.odb` |
 | `make gds` | the final GDS with seal ring and fill |
-| `make signoff` | `make signoff-chip`, then `make signoff-eco`; it exits non-zero while any part fails |
-| `make signoff-chip` | everything from a clean checkout to the released chip's GDS, its full sign-off run, a second run for power and IR with the shift workload, and the own checks (run G7: SIGNOFF PASS, every own check PASS) |
-| `make signoff-eco` | the release 1.1 ECO from `build/flow/6_final.odb` to its GDS, `signoff/ovada_eco.toml` with both workloads, and every own check on the ECO's database and netlist |
+| `make signoff` | builds the released chip and its ECO to their GDS, then runs `make signoff-chip` and `make signoff-eco` side by side, each into its own log under `build/signoff_logs`, shows their verdicts and says whether the ECO started from a released base; it exits non-zero while any part fails (run G9: 104 minutes) |
+| `make signoff-chip` | everything from a clean checkout to the released chip's GDS, its full sign-off run, a second run for power and IR with the shift workload, and the own checks (run G9: SIGNOFF PASS, every own check PASS) |
+| `make signoff-eco` | the release 1.1.1 ECO from `build/flow/6_final.odb` to its GDS, `signoff/ovada_eco.toml` with both workloads, and every own check on the ECO's database and netlist |
 | `make own-checks` | the project's own checks on the final netlist and database |
 | `make handoff` | after `make signoff`: `make handoff-chip`, then `make handoff-eco` |
 | `make handoff-chip` | GDS, netlists, LEF, Liberty at the slow and fast corners, SPEF at the slow, typical and fast corners, the SDC of each mode, per-mode hold reports and per-mode IR reports with drop maps, into `build/handoff` |
-| `make handoff-eco` | the same views and reports of release 1.1, into `build/eco/handoff` |
+| `make handoff-eco` | the same views and reports of release 1.1.1, into `build/eco/handoff` |
+| `$PYTHON_EXE scripts/compare_builds.py A B` | compares two build folders stage by stage (sha256, and GDS by content where the bytes differ), names the first stage that differs and prints the final hashes |
 | `make eco-paths` | after both sign-offs: slack through the gates of the ECO and from the static inputs into the compare stage, before and after, in every mode at the slow and fast corners, into `build/eco/touched_paths.rpt` |
 | `make records RUN=name` | after `make signoff`: the ten worst setup paths in func and capture into `runs/name_setup_paths.txt`, and the placement picture by unit, `runs/placement.png` |
 | `make picture` | the routed picture `runs/layout.png` from the final database |
@@ -177,5 +206,5 @@ PDK in `$PDK_ROOT`. `build/` holds every result and can be removed at any time.
 | `make cases` | regenerates `tests/cases/` from the reference model; `python3 model/gen_cases.py --release 1.1 --output DIR` writes release 1.1's cases, which the ECO's copy must equal |
 
 Each flow stage is redone when the content of its inputs changes, not their dates. The thread
-count is part of every stage's stamp and pins each tool's threads, but it does not make a run
-repeat exactly (see Release 1.0.1).
+count is part of every stage's stamp and pins each tool's threads. At one thread count two clean
+builds of one commit give equal files at every stage (runs D1, D2 and D3; see Releases).
