@@ -216,11 +216,16 @@ into the same temporary file::
     make[1]: *** [flow/flow.mk:36: build/flow/synth.hash] Error 1
 
 From 9450b9a each stamp is computed into a temporary file of its own (``mktemp``) and replaced
-only when it differs. Six makes started at once on one stamp left no stray file and rebuilt
-nothing; a changed input still rebuilt the target. The first G9 start was stopped and its build
-kept as G9a; its chip database, equal to D1's and D2's, was signed off on its own
-(``signoff run signoff/ovada.toml``, not a release run) while release run G9 began again at
-9450b9a.
+only when it differs. In a small test Makefile with the same stamp rule, six makes started at
+once on one stamp left no stray temporary file, and a changed input still rebuilt the target.
+The first G9 start was stopped and its build kept as G9a; its chip database, equal to D1's and
+D2's, was signed off on its own (``signoff run signoff/ovada.toml -j 8``, not a release run, 36
+min) while release run G9 began again at 9450b9a::
+
+    SIGNOFF PASS ovada: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This was the first sign-off of the chip without mirroring: setup 0.100 ns, hold 0.047 ns, wire
+length 2,892,463 um, within 2% of G7's recorded figures (the ``record`` check).
 
 The compare script fails as it must
 -----------------------------------
