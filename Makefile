@@ -161,7 +161,7 @@ CHECK_RUN := openroad -exit -no_splash -threads 2
 MBIST_JOBS ?= 2
 
 .PHONY: gds handoff handoff-chip own-checks layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check scanin-hold-check \
-    hold-buffer-check row-fill-check
+    hold-buffer-check row-fill-check scan-enable-check scan-enable-cts mode11-equiv static-pins
 
 layer-check:
 	@mkdir -p $(CHECK_DIR)
@@ -203,6 +203,42 @@ scanin-hold-check:
 	        $(CHECK_RUN) scripts/scanin_pad_hold.tcl > $(CHECK_DIR)/scanin_pad_hold_$$corner.rpt 2>&1 || status=1; \
 	    tail -1 $(CHECK_DIR)/scanin_pad_hold_$$corner.rpt; done; exit $${status:-0}
 
+# Scan-enable paths in capture: on the final database with sign-off's parasitics, and at the clock
+# tree on the placement estimate with the margin by which that estimate has missed extracted hold
+scan-enable-check:
+	@mkdir -p $(CHECK_DIR)
+	for corner in slow fast; do \
+	    $(CHECK_ENV) $(CHECK_SPEF) CORNER=$$corner $(CHECK_RUN) scripts/scan_enable_report.tcl \
+	        > $(CHECK_DIR)/scan_enable_$$corner.rpt 2>&1 || status=1; \
+	    tail -1 $(CHECK_DIR)/scan_enable_$$corner.rpt; done; exit $${status:-0}
+
+scan-enable-cts:
+	@mkdir -p $(CHECK_DIR)
+	for corner in slow fast; do \
+	    FLOW_DIR=$(abspath flow) ODB=$(abspath build/flow/4_1_cts.odb) CORNER=$$corner MARGIN=0.45 \
+	        $(CHECK_RUN) scripts/scan_enable_report.tcl > $(CHECK_DIR)/scan_enable_cts_$$corner.rpt 2>&1 || status=1; \
+	    tail -1 $(CHECK_DIR)/scan_enable_cts_$$corner.rpt; done; exit $${status:-0}
+
+# Timing of the static pins in every mode at the slow and fast corners, with sign-off's parasitics,
+# and once more in func and capture with test_mode freed. A report for the records, not a check.
+static-pins:
+	@mkdir -p $(CHECK_DIR)
+	for mode in func mbist shift capture; do for corner in slow fast; do \
+	    $(CHECK_ENV) $(CHECK_SPEF) MODE=$$mode CORNER=$$corner $(CHECK_RUN) scripts/static_pins_report.tcl \
+	        > $(CHECK_DIR)/static_pins_$${mode}_$$corner.rpt 2>&1 || { tail -3 $(CHECK_DIR)/static_pins_$${mode}_$$corner.rpt; exit 1; }; \
+	done; done
+	for mode in func capture; do for corner in slow fast; do \
+	    $(CHECK_ENV) $(CHECK_SPEF) MODE=$$mode CORNER=$$corner FREE_TEST_MODE=1 $(CHECK_RUN) scripts/static_pins_report.tcl \
+	        > $(CHECK_DIR)/static_pins_$${mode}_$${corner}_test_mode_free.rpt 2>&1 \
+	        || { tail -3 $(CHECK_DIR)/static_pins_$${mode}_$${corner}_test_mode_free.rpt; exit 1; }; \
+	done; done
+	cat $(CHECK_DIR)/static_pins_*.rpt | grep -v "^Parasitics"
+
+# Equivalence in test_mode 11, by sign-off's own proof with test_mode[0] held high
+MODE11_CONFIG ?= signoff/ovada_mode11.toml
+mode11-equiv:
+	signoff run $(MODE11_CONFIG) -j $(JOBS) --only equiv --out build/signoff/$(basename $(notdir $(MODE11_CONFIG)))
+
 hold-buffer-check:
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_ENV) $(CHECK_RUN) scripts/hold_buffers.tcl | tee $(CHECK_DIR)/hold_buffers.rpt
@@ -214,7 +250,7 @@ row-fill-check:
 
 own-checks:
 	status=0; for check in floorplan-check layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check \
-	    scanin-hold-check hold-buffer-check row-fill-check; do \
+	    scanin-hold-check scan-enable-check scan-enable-cts mode11-equiv hold-buffer-check row-fill-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; exit $$status
 

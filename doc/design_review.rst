@@ -301,6 +301,115 @@ synthesized and final netlists.
        where ``test_mode`` is constant; the paths through the new gates keep 1.88 ns of setup)
      - G9
 
+Scan enable review
+------------------
+
+A reading of release 1.0.2 and a measurement on its database found that no sign-off mode timed
+the transitions of ``scan_en``, that the netlist did not ignore ``scan_en`` outside scan mode,
+and that group 0's first shift edge after capture was timed nowhere. U1 to U5 are those
+findings, and U6 to U10 the cases that the plan of the fix had to handle. Release 1.0.3 fixes
+them in the flow and the constraints (plan, Scan enable and Capture).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Last run
+   * - U1
+     - ``scan_en`` is held by case analysis in every sign-off mode, while the tester changes it
+       at speed before and after the capture edge. Freed in capture, release 1.0.2 misses setup
+       into the group gates' enables and hold at the SCE pins at both corners.
+     - high
+     - Capture leaves ``scan_en`` free with its 0 to 5 ns budget, and the stitch stage builds a
+       distribution for its windows: a buffer at the pad, a delayed trunk to the clocking logic,
+       and an H-tree to the SCE pins that arrives after the latest register clock.
+     - sign-off timing in capture at every corner, and the scan-enable report at the clock
+       tree and on the extracted database (``make scan-enable-cts``, ``make scan-enable-check``)
+     - G10
+   * - U2
+     - The SCE pins take the ``scan_en`` pad directly, so with ``test_mode`` at 00, 01 or 11 and
+       ``scan_en`` high every scan flip-flop takes its scan input, against the pin table.
+     - high
+     - The SCE pins take a decode of ``scan_en`` with ``test_mode`` = 10.
+     - sign-off's equivalence with ``scan_en`` free and ``test_mode[1]`` low (00 and 01), a
+       second with ``test_mode[0]`` high (01 and 11, ``make mode11-equiv``), and the floorplan
+       check's SCE rule
+     - G10
+   * - U3
+     - Group 0 shifts at the ``clk_core`` edge after the capture edge, but its first bit out
+       reaches ``pat_data`` 7.9 ns after the edge, and capture times the pins only against
+       ``pat_clk`` and shift against a 40 ns group clock.
+     - medium
+     - The cycle after the last capture edge lasts at least 40 ns (interface specification,
+       Scan). Capture times ``pat_data`` and the chain heads against ``clk_core`` over four
+       periods, with that rule as the reason.
+     - sign-off timing in capture
+     - G10
+   * - U4
+     - The README claimed the static pins' 5 ns met in every mode and corner, while
+       ``scan_en`` and ``test_mode`` were timed in none.
+     - low
+     - The README names for each static pin the modes that time it and its worst slack.
+     - ``make static-pins`` on the signed-off database
+     - G10
+   * - U5
+     - The notes that sign-off prints (what a check left out or estimated) were in no record.
+     - low
+     - The release record lists each note, what it leaves unchecked and what covers it.
+     - the release record
+     - G10
+   * - U6
+     - Stages read modes on top of one another, so a constant that an earlier mode set on
+       ``scan_en`` would stay, and repair in capture would never see its paths.
+     - medium
+     - Every mode first takes the case analysis off ``test_mode`` and ``scan_en``, and every
+       stage stops when a mode's pins do not read as that mode sets them.
+     - the mode-pin line of every stage log; seen to stop on a copy of the constraints without
+       the reset
+     - G10
+   * - U7
+     - Mode 11 is not covered by an equivalence that holds ``test_mode[1]`` low, and a decode of
+       ``test_mode[1]`` alone would let ``scan_en`` act in mode 11.
+     - medium
+     - The decode is ``scan_en`` and ``test_mode`` = 10 (a NAND3B taking ``test_mode[0]``
+       inverted).
+     - ``make mode11-equiv``, and the floorplan check, which traces the decode's three inputs
+       to their pads
+     - G10
+   * - U8
+     - The phase counter, the group gates' latches and the ``fail_flag`` register take
+       ``scan_en`` too. An early rise after capture would advance the counter on the capture
+       edge, so every later shift would be one group off.
+     - high
+     - The delayed trunk puts the gate enables after the clock at the gates. The phase counter
+       and ``fail_flag`` register sit beside the decode, and the hold repair after the clock
+       tree delays their inputs.
+     - the scan-enable report, which times and lists every endpoint of ``scan_en`` by kind
+     - G10
+   * - U9
+     - The placement estimate misses extracted hold by 0.27 to 0.44 ns, cells that repair adds
+       at SCE pins would go unseen, and the hold-buffer share counted only cells named by repair.
+     - medium
+     - The tree's earliest arrival is aimed 0.45 ns after the latest register clock at the fast
+       corner on the estimate, and checked on the extracted database. The report lists hold
+       cells on the paths from ``scan_en`` and any cell between the decode and the SCE pins not
+       built by the stitch stage. The hold-buffer count takes in the scan delay cells.
+     - ``make scan-enable-cts``, ``make scan-enable-check``, ``make hold-buffer-check``
+     - G10
+   * - U10
+     - Release 1.1.2's log would say that it did not start from a released base if release
+       1.0.3's database hash were recorded after the release run.
+     - low
+     - The hash was recorded from a clean build of an earlier commit (run D4) before the release
+       run.
+     - the ECO's first stage log and ``make signoff``'s summary
+     - G10
+
 Release 1.1 review
 ------------------
 

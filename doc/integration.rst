@@ -554,7 +554,9 @@ edge at its pin. Every pattern output and ``fail_flag`` is valid at least 4.5 ns
 rising edge of ``pat_clk`` at the pins, with 0 ns hold. ``rtn_data`` may change until 4.5 ns
 after a rising edge of ``clk_rx`` and is sampled at the next one. The ring pins have 20 ns
 budgets against the rising edge of ``ring_clk``, and the static pins (``test_mode``,
-``scan_en`` and the resets) 5 ns against ``clk_core``. Inside the chip the ``clk_core`` tree
+``scan_en`` and the resets) 5 ns against ``clk_core``. ``test_mode`` may change only while
+``rst_core_n`` is low, and ``scan_en`` only in scan mode around a capture (Scan below). Outside
+scan mode ``scan_en`` reaches nothing. Inside the chip the ``clk_core`` tree
 reaches its registers 2.93 ns after the pin at the slow corner, with 0.51 ns of skew (own
 clock-tree report, G3).
 
@@ -736,9 +738,22 @@ The procedure is this:
 #. Drive scan-in data on ``rtn_data[c]`` and strobe scan-out data on ``pat_data[c]`` against
    the shift edges of the chain's group, with 4.5 ns budgets referred to the ``clk_core`` pin.
    Loading every chain takes 349 shifts per group, 1,396 ``clk_core`` edges (13.96 us).
-#. Change ``scan_en`` only while the counter reads 0, after a whole round of four edges. With
-   ``scan_en`` = 0 every group takes the same ``clk_core`` edge (capture), the counter holds at
-   0 and the marker stays 1. The next shift starts with group 0.
+#. Change ``scan_en`` only while the counter reads 0, after a whole round of four edges, and
+   within 5 ns of a ``clk_core`` edge. With ``scan_en`` = 0 every group takes the same
+   ``clk_core`` edge (capture), the counter holds at 0 and the marker stays 1. The next shift
+   starts with group 0.
+#. Stretch the ``clk_core`` cycle after the last capture edge to at least 40 ns. Raise
+   ``scan_en`` and drive the next scan-in bits within 5 ns and 4.5 ns of the capture edge, and
+   strobe the first bit of every chain 4.5 ns before the next ``clk_core`` edge, which is group
+   0's first shift edge. Group 0's chains take 7.9 ns from the ``clk_core`` pin to
+   ``pat_data`` at the slow corner, so a 10 ns cycle would leave them no strobe window.
+
+The SCE pins of the scan flip-flops take ``scan_en`` through a decode with ``test_mode`` at 10,
+which the stitch stage adds beside the clocking logic, so ``scan_en`` has no effect in modes 00,
+01 and 11. A buffer at the ``scan_en`` pad drives a trunk to the clocking logic, where a delay
+cell puts the clock gates' enables after the clock at the gates. From the decode an H-tree over
+the core reaches every SCE pin after the latest register clock at both corners, so that a rise
+of ``scan_en`` just after the capture edge is not taken by that edge.
 
 In scan mode each domain's reset comes straight from its pin, the receive and ring domains run
 on the clocks of groups 0 and 3, ``pat_clk`` is low in shift and the SRAMs are idle. The G3 scan

@@ -88,7 +88,9 @@ to 4.5 ns after a rising edge of ``clk_rx`` and is sampled at the next one (hold
 are sampled and driven on the rising edge of ``ring_clk`` with 20 ns budgets. In scan shift the
 scan pins of group ``g`` are timed against that group's shift edge, and the phase marker on
 ``fail_flag`` is sampled by the tester at the second ``clk_core`` edge after the one at which it
-changes.
+changes. ``test_mode`` changes only while ``rst_core_n`` is low. ``scan_en`` changes only in scan
+mode, around a capture (Scan), up to 5 ns after a rising edge of ``clk_core`` at the pin, and acts
+from the next edge. In every other mode it is ignored, whatever its level.
 
 Vectors
 -------
@@ -711,6 +713,13 @@ holds at 0 there. The counter is cleared by ``rst_core_n`` only, at once and wit
 edge, and holds its value in capture. ``scan_en`` may change only while the counter reads 0, that is after a whole
 number of four-edge rounds. In capture every group takes the same ``clk_core`` edge.
 
+The ``clk_core`` cycle that follows the last capture edge must last at least 40 ns, one group
+period, so that every chain's first bit out and next bit in get a group period, as in shift.
+``scan_en`` rises within 5 ns of that capture edge, the tester drives the next scan-in bits within
+4.5 ns of it, and it strobes ``pat_data`` 4.5 ns before the next ``clk_core`` edge, which is group
+0's first shift edge. The first capture edge may come 10 ns after the last shift edge, with
+``scan_en`` falling within 5 ns of that shift edge.
+
 Every reset pin must be held high through shift and capture. The tester clears the phase
 counter with ``rst_core_n`` before the first shift. In scan mode each domain's reset comes
 straight from its pin, the receive and ring domains are clocked by the group clocks of their
@@ -937,7 +946,7 @@ taken at each edge as it stands before the edge, like any static input.
    * - ``scan_en`` low: capture edges
      - 0
      - all four groups, on the same edge
-   * - ``scan_en`` high again: first shift edge
+   * - ``scan_en`` high again: first shift edge, at least 40 ns after the last capture edge
      - 1
      - group 0
 

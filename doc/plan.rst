@@ -619,6 +619,70 @@ four-edge rounds. In capture all four gates open on the same edge, the phase cou
 0, and the next shift therefore starts with group 0 again. ``pat_clk`` runs in capture, so the
 outputs are timed against it as in functional mode.
 
+The capture edge also launches every chain's first bit out, and group 0 shifts again at the next
+``clk_core`` edge. Its chain tails are clocked 2.7 ns after the pin and the output pad takes
+4.5 ns into 10 pF at the slow corner, so a strobe 4.5 ns before a next edge 10 ns later cannot
+be met, and the scan-in delay cells take about 7 ns on their own. The interface specification
+therefore stretches the cycle after the last capture edge to a group period (40 ns). The capture
+constraints time ``pat_data`` against ``clk_core`` with a 4.5 ns output delay and the chain
+heads' scan inputs from ``rtn_data`` with a 4.5 ns input delay, both over four periods for setup
+and against the capture edge itself for hold.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` acts only in scan mode. The RTL decodes shift for the clocking logic, but the scan
+flip-flops' SCE pins are added by the flow, so the stitch stage gives them a decode of their own:
+``scan_en`` and ``test_mode`` = 10, a NAND3B and an inverter beside the clocking logic. With
+``test_mode`` at 00, 01 or 11 every SCE pin is then held low, whatever ``scan_en`` does.
+
+The tester may change ``scan_en`` 0 to 5 ns after a ``clk_core`` edge at the pin, and the change
+must act from the next edge and not from that one. At its endpoints ``scan_en`` therefore needs
+a window: it must arrive after the clock at the pin, for hold, and 5 ns less than a period after
+it, for setup. The clock comes about 1.3 ns after the pad edge at the clock gates and 2.3 to
+2.9 ns at the registers, at the slow corner, and about 45% of that at the fast one. The windows
+measured from the pad edge at the slow corner are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Earliest arrival (hold at the fast corner, 0.45 ns of margin)
+     - Latest arrival (setup at the slow corner)
+   * - 92 clock-gate enables
+     - about 3.6 ns (slow-corner equivalent)
+     - 5.9 ns
+   * - 5,363 SCE pins
+     - about 4.7 ns
+     - 6.4 ns
+   * - phase counter and ``fail_flag`` register (3)
+     - about 4.7 ns
+     - 6.9 ns
+
+The 0.45 ns of hold margin is the most by which the placement estimate has missed extracted
+hold. The pad itself takes 0.2 ns rising and 1.0 ns falling at the slow corner, so a window of
+1.7 ns for the SCE pins leaves under 1 ns for the spread of the tree. We build the distribution
+for these windows in the stitch stage.
+
+* A ``sg13g2_buf_8`` beside the pad drives a trunk to the clocking logic, where a receiver, one
+  ``sg13g2_dlygate4sd3_1`` (0.63 ns slow, 0.28 ns fast) and a ``sg13g2_buf_4`` feed the RTL's
+  decode and our own. The delay cell is what puts the gate enables after the clock.
+* The gate enables reach their 92 gates through one tree per group from a ``sg13g2_buf_8``
+  beside the RTL's enable gate, built by the clock-tree stage.
+* The SCE decode drives a ``sg13g2_buf_16`` and an H-tree over the core: level 0 at the core's
+  centre, each node driving the centres of the quarters of its square that hold SCE pins, and
+  leaf buffers (``sg13g2_buf_2``) over at most eight pins within 150 um under the nodes of level
+  3. Every pin is reached through the same levels over wires of about the same length, so the
+  far pins come little later than the near ones. Nodes that fall on a macro move to the nearest
+  free point.
+* The delay cell is ``dont_touch``, so that setup repair cannot take it out.
+
+Before the clock tree the register clocks are ideal, so every path from ``scan_en`` shows a
+setup miss of up to 3 ns that the tree removes. Placement therefore leaves their setup to the
+repair after the clock tree. The phase counter and the ``fail_flag`` register sit next to the
+decode, so the trunk reaches them too early at the fast corner, and the hold repair after the
+clock tree puts a delay cell in front of each.
+
 Phase marker
 ~~~~~~~~~~~~
 

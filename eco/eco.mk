@@ -94,7 +94,7 @@ eco-gds: $(ECO)/7_final.gds
 # database and netlist
 ECO_CHECKS := CHECK_NETLIST=$(ECO)/7_final.v CHECK_ODB=$(ECO)/7_final.odb CHECK_DIR=$(ECO)/checks \
     SIGNOFF_OUT=$(ECO_SIGNOFF) FLOORPLAN_ODB=$(ECO)/7_final.odb FLOORPLAN_LOG=$(ECO)/checks/floorplan.log \
-    FLOORPLAN_ROUTED=1
+    FLOORPLAN_ROUTED=1 MODE11_CONFIG=signoff/ovada_eco_mode11.toml
 signoff-eco: $(ECO)/7_final.gds $(ECO)/7_final.v $(ECO)/1_synth.v $(ECO_SRC)/design.json
 	@mkdir -p $(ECO)/checks
 	status=0; \

@@ -41,7 +41,7 @@ $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/2_2_scan.odb $(STAGE_COMMON) $(FLO
 $(eval $(call content_stamp,gpl,$(FLOW_BUILD)/2_3_pdn.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan_groups.tcl \
     $(FLOW_SCRIPTS)/gpl.tcl $(SDC_FILES)))
 $(eval $(call content_stamp,stitch,$(FLOW_BUILD)/3_1_gpl.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan_groups.tcl \
-    $(FLOW_SCRIPTS)/stitch.tcl))
+    $(FLOW_SCRIPTS)/stitch.tcl $(FLOW_SCRIPTS)/trees.tcl))
 $(eval $(call content_stamp,spares,$(FLOW_BUILD)/3_2_stitch.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/spares.tcl))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/3_3_spares.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan_groups.tcl \
     $(FLOW_SCRIPTS)/place.tcl $(SDC_FILES)))
@@ -92,7 +92,7 @@ antenna: $(FLOW_BUILD)/5_11_antenna.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/3_4_place.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan_groups.tcl \
-    $(FLOW_SCRIPTS)/cts.tcl $(SDC_FILES)))
+    $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/trees.tcl $(SDC_FILES)))
 $(eval $(call openroad_stage,4_1_cts,cts,cts))
 
 # One repair session per mode and corner, in this order: $(1) output, $(2) input, $(3) mode, $(4) corner

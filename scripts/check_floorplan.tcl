@@ -438,13 +438,11 @@ if {[dict size $on_chain] != $scan} {
     incr chain_faults
 }
 # Scan enable
-# Every scan register takes SCE from the scan_en pad, through repair buffers only, because the
-# constraints take the chain heads' scan inputs as unused whenever scan_en is held low.
-set enable_net [pad_pin_net scan_en p2c]
-set enable_faults 0
-foreach name [dict keys $on_chain] {
-    set net [[[$block findInst $name] findITerm SCE] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne $enable_net} {incr depth} {
+# Every scan register takes SCE through buffers and delay cells from one decode of scan_en with
+# test_mode at 10 (a NAND3B and an inverter), so that scan_en acts in scan mode alone. The decode's
+# inputs come from the three pads through buffers and delay cells only.
+proc buffered_driver {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -452,17 +450,60 @@ foreach name [dict keys $on_chain] {
             }
         }
         if {$driver eq "" || ![is_buffer $driver]} {
-            set net NULL
-            break
+            return $driver
         }
         set net [[$driver findITerm A] getNet]
     }
-    if {$net ne $enable_net} {
+    return ""
+}
+
+proc from_pad {net port} {
+    set pad_net [pad_pin_net $port p2c]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {$net eq $pad_net} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set decoders {}
+set enable_faults 0
+foreach name [dict keys $on_chain] {
+    set inverter [buffered_driver [[[$block findInst $name] findITerm SCE] getNet]]
+    set decoder ""
+    if {$inverter ne "" && [string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+        set decoder [buffered_driver [[$inverter findITerm A] getNet]]
+    }
+    if {$decoder eq "" || [[$decoder getMaster] getName] ne "sg13g2_nand3b_1"} {
         incr enable_faults
+        continue
+    }
+    dict set decoders [$decoder getName] $decoder
+}
+dict for {name decoder} $decoders {
+    foreach {pin port} {A_N test_mode[0] B test_mode[1] C scan_en} {
+        if {![from_pad [[$decoder findITerm $pin] getNet] $port]} {
+            fail "chains: scan enable decode $name takes $pin from elsewhere than the $port pad"
+            incr chain_faults
+        }
     }
 }
 if {$enable_faults > 0} {
-    fail "chains: $enable_faults scan registers take SCE from elsewhere than the scan_en pad"
+    fail "chains: $enable_faults scan registers take SCE from elsewhere than a decode of scan_en and test_mode"
+    incr chain_faults
+} elseif {[dict size $decoders] != 1} {
+    fail "chains: the scan registers take SCE from [dict size $decoders] decodes"
     incr chain_faults
 }
 

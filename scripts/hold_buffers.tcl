@@ -21,7 +21,9 @@ set limit 8.0
 # hold_eco_<corner>_<number>. Any other instance whose name starts with hold comes from a
 # repair_timing -hold under OpenROAD's own names (hold<number>) and is counted as unattributed.
 # Buffers are inserted at the top of the flat netlist, so a cell from the RTL, whose
-# name begins with its module path, never matches.
+# name begins with its module path, never matches. The delay cells that the scan stitch places on
+# purpose for hold, on each scan input (scan_in_delay*) and in the scan-enable trunk and tree
+# (scan_enable_*delay*), count as well, under scan delay.
 set modes {func mbist shift capture}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -32,7 +34,7 @@ set left_out {}
 set hold_count {}
 set hold_area {}
 set hold_masters {}
-foreach mode [concat $modes eco unattributed] {
+foreach mode [concat $modes eco unattributed {{scan delay}}] {
     dict set hold_count $mode 0
     dict set hold_area $mode 0.0
 }
@@ -49,6 +51,8 @@ foreach inst [$block getInsts] {
         set mode eco
     } elseif {[string match hold* $name]} {
         set mode unattributed
+    } elseif {[regexp {^scan_in_delay\d+_\d+$|^scan_enable_(trunk_)?delay_\d+$} $name]} {
+        set mode "scan delay"
     }
     if {$mode ne "" && !$is_cell} {
         give_up "[$inst getName] is named as a hold buffer but is a $type instance of [$master getName]"
@@ -83,7 +87,7 @@ puts ""
 puts [format "%-14s %8s %12s %10s" "repair mode" buffers "area (um2)" "of cells"]
 set total_count 0
 set total_area 0.0
-foreach mode [concat $modes eco unattributed] {
+foreach mode [concat $modes eco unattributed {{scan delay}}] {
     set area [dict get $hold_area $mode]
     set total_count [expr {$total_count + [dict get $hold_count $mode]}]
     set total_area [expr {$total_area + $area}]

@@ -1,13 +1,5 @@
 # Ovada-ALPG chip: settings that the released chip and its ECO share
 
-# Scan chains are stitched after placement. In functional mode scan_en and test_mode[1] are held
-# low, which puts every scan flip-flop on its D input and every pattern data pad on its register.
-[[inserted]]
-hold = { scan_en = 0, "test_mode[1]" = 0 }
-ports = ["rtn_data*"]
-stage = "layout"
-reason = "the chains reuse the returned-data pads as scan inputs and are stitched after placement"
-
 # Pad cells' timing views
 [[corner]]
 name = "slow_1p08V_125C"

@@ -54,13 +54,18 @@ set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Mode pins
-# test_mode and scan_en are static, so each sign-off mode holds them: functional 00, memory
-# self-test 01 and scan 10, with scan_en high only in shift. Outside scan mode scan_en has no effect.
+# test_mode changes only while rst_core_n is low, and the reset that follows sets the state it
+# starts from, so each sign-off mode holds it: functional 00, memory self-test 01 and scan 10.
+# scan_en is held only in shift, where the tester keeps it high. Capture times its fall before
+# and its rise after the capture edge, and in the other modes the decode in front of the SCE pins
+# and the clocking logic leaves it without a path. Stages read modes on top of one another, so
+# every mode first takes off the constants that an earlier one set.
+unset_case_analysis [get_ports {test_mode[*] scan_en}]
 set mode_pins [dict create \
-    func    {test_mode[1] 0 test_mode[0] 0 scan_en 0} \
-    mbist   {test_mode[1] 0 test_mode[0] 1 scan_en 0} \
+    func    {test_mode[1] 0 test_mode[0] 0} \
+    mbist   {test_mode[1] 0 test_mode[0] 1} \
     shift   {test_mode[1] 1 test_mode[0] 0 scan_en 1} \
-    capture {test_mode[1] 1 test_mode[0] 0 scan_en 0}]
+    capture {test_mode[1] 1 test_mode[0] 0}]
 if {[dict exists $mode_pins $mode]} {
     foreach {port value} [dict get $mode_pins $mode] {
         # The mode's value of a static pin
@@ -183,20 +188,43 @@ if {$mode eq "shift"} {
     set_multicycle_path 1 -hold -to [get_ports fail_flag]
 }
 
-# Chain heads outside shift
-# With scan_en low the first register of each chain ignores its scan input, but the timer still
-# times rtn_data through the twelve scan-in delay cells (about 7 ns) to it, as a crossing from
-# clk_rx in functional mode and as a 4.5 ns input in capture. Those paths keep a bound of two
-# core periods and no hold check. The heads are found by the last delay cell's net, which exists
-# once the chains are stitched.
-if {$mode ne "shift"} {
-    set chain_heads [get_pins -quiet -of_objects [get_nets -quiet {scan_in*_delayed11}] -filter "direction == input"]
-    set chain_heads [lsearch -all -inline -not -glob [lmap pin $chain_heads {get_full_name $pin}] *scan_in_delay*]
+# Chain heads
+# The heads are found by the last scan-in delay cell's net, which exists once the chains are
+# stitched.
+set chain_heads [get_pins -quiet -of_objects [get_nets -quiet {scan_in*_delayed11}] -filter "direction == input"]
+set chain_heads [lsearch -all -inline -not -glob [lmap pin $chain_heads {get_full_name $pin}] *scan_in_delay*]
+
+# In functional and self-test mode the decode holds every SCE pin low, so the heads ignore their
+# scan inputs, but the timer still times rtn_data through the twelve delay cells (about 7 ns) to
+# them as a crossing from clk_rx. Those paths keep a bound of two core periods and no hold check.
+if {$mode in {func mbist flow} && [llength $chain_heads] > 0} {
+    # Unused scan inputs of the chain heads, bounded to two core periods
+    set_max_delay 20.0 -ignore_clock_latency -to [get_pins $chain_heads]
+    # No hold check on the unused scan inputs of the chain heads
+    set_false_path -hold -to [get_pins $chain_heads]
+}
+
+# Cycle after capture
+# The tester stretches the clk_core cycle that follows a capture edge to a group period (40 ns),
+# so each chain's first bit out and next bit in fall a group period after the capture edge, as in
+# shift. The data pins are strobed 4.5 ns before the next edge, and the scan inputs change within
+# 4.5 ns after the capture edge, both referred to the clk_core pin.
+if {$mode eq "capture"} {
+    set outside [list -clock clk_core -add_delay]
+    set_output_delay {*}$outside -max 4.5 $data_outputs
+    set_output_delay {*}$outside -min 0.0 $data_outputs
+    set first_out [list -from [get_clocks clk_core] -through [get_pins {u_pad_pat_data_*/c2p}] \
+        -to [get_clocks clk_core]]
+    # First scan-out bit after capture, strobed before the edge a group period later
+    set_multicycle_path 4 -setup {*}$first_out
+    # Hold against the capture edge
+    set_multicycle_path 3 -hold {*}$first_out
     if {[llength $chain_heads] > 0} {
-        # Unused scan inputs of the chain heads, bounded to two core periods
-        set_max_delay 20.0 -ignore_clock_latency -to [get_pins $chain_heads]
-        # No hold check on the unused scan inputs of the chain heads
-        set_false_path -hold -to [get_pins $chain_heads]
+        set first_in [list -from $returned_data -to [get_pins $chain_heads]]
+        # First scan-in bit after capture, taken at the edge a group period later
+        set_multicycle_path 4 -setup {*}$first_in
+        # Hold against the capture edge
+        set_multicycle_path 3 -hold {*}$first_in
     }
 }
 

@@ -10,92 +10,13 @@ set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-proc place_new {master name x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
 proc clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
     return $net
 }
 
-proc move_load {iterm net} {
-    $iterm disconnect
-    $iterm connect $net
-}
-
-proc pin_centre {iterms} {
-    set x 0.0
-    set y 0.0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found ix iy
-        if {!$found} {
-            lassign [[$iterm getInst] getLocation] ix iy
-        }
-        set x [expr {$x + $ix}]
-        set y [expr {$y + $iy}]
-    }
-    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
-
-# Buffers of the trunk, the local trees and the gate enables
-set buffer_count 0
-proc clock_buffer {master x y {prefix clock}} {
-    set inst [place_new $master "${prefix}_buffer_$::buffer_count" $x $y]
-    set net [odb::dbNet_create [ord::get_db_block] "${prefix}_buffer_net_$::buffer_count"]
-    if {$prefix eq "clock"} {
-        $net setSigType CLOCK
-    }
-    [$inst findITerm X] connect $net
-    incr ::buffer_count
-    return $inst
-}
-
-# Cuts loads, each given as {iterm x y}, across the longer side of their spread until every part
-# holds at most 8, the kit's fanout limit, and spans at most the span given. Each cut splits off
-# whole parts of 8 where it can, so that few parts come out smaller.
-proc bisect {places span} {
-    set xs [lmap place $places {lindex $place 1}]
-    set ys [lmap place $places {lindex $place 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $places] == 1 || ([llength $places] <= 8 && $width + $height <= $span)} {
-        return [list $places]
-    }
-    set places [lsort -real -index [expr {$width > $height ? 1 : 2}] $places]
-    set parts [expr {max(2, ([llength $places] + 7) / 8)}]
-    set half [expr {max(1, round([llength $places] * ($parts / 2) / double($parts)))}]
-    return [concat [bisect [lrange $places 0 [expr {$half - 1}]] $span] [bisect [lrange $places $half end] $span]]
-}
-
-# Drives loads from an output through a tree of buffers, one at the centre of each part, built
-# from the loads upwards. Each level up may span twice as far as the one below. Without a bound
-# above the leaves, the ring clock multiplexer's tree drove 0.4 pF nets over its spread registers,
-# with 0.3 ns slews at its clock pins and 0.9 ns of lateness against the other port registers.
-proc spread {output iterms master span {prefix clock}} {
-    set parts [bisect [lmap iterm $iterms {concat $iterm [pin_centre [list $iterm]]}] $span]
-    if {[llength $parts] == 1} {
-        foreach iterm $iterms {
-            move_load $iterm [$output getNet]
-        }
-        return
-    }
-    set inputs {}
-    foreach part $parts {
-        set run [lmap place $part {lindex $place 0}]
-        set buffer [clock_buffer $master {*}[pin_centre $run] $prefix]
-        foreach iterm $run {
-            move_load $iterm [[$buffer findITerm X] getNet]
-        }
-        lappend inputs [$buffer findITerm A]
-    }
-    spread $output $inputs $master [expr {2 * $span}] $prefix
-}
+source $::env(FLOW_DIR)/scripts/trees.tcl
 
 # Regions
 # The core is cut into bands inside each macro row, at the middle of the height that all the row's
@@ -302,12 +223,17 @@ puts "Trunk loads: [llength $trunk_loads] cloned gates and free buffers"
 
 # Gate enables
 # Each group's enable reaches some twenty clones across the die, so it gets a buffer tree of
-# its own. Timing repair leaves it alone in the functional modes, where the enable is constant,
-# and in shift the unbuffered net missed setup by 3.3 ns at the slow corner.
+# its own, from a strong buffer beside the gate that decodes it. Timing repair leaves it alone in
+# the functional modes, where the enable is constant. In shift the unbuffered net missed setup by
+# 3.3 ns at the slow corner, and in capture, where scan_en falls and rises next to the capture
+# edge, a tree of one level driven by the decode gate itself missed by 3.1 ns.
 foreach group {0 1 2 3} {
     set enable [[[dict get $originals $group] findITerm GATE] getNet]
     set driver [$enable getFirstOutput]
-    spread $driver [lsearch -all -inline -exact -not [$enable getITerms] $driver] sg13g2_buf_4 1e12 enable
+    set loads [lsearch -all -inline -exact -not [$enable getITerms] $driver]
+    set root [clock_buffer sg13g2_buf_8 {*}[pin_centre [list $driver]] enable]
+    spread [$root findITerm X] $loads sg13g2_buf_4 [expr {600 * $um}] enable sg13g2_buf_8
+    [$root findITerm A] connect $enable
 }
 set enable_buffers $buffer_count
 

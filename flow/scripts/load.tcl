@@ -60,6 +60,29 @@ proc read_constraints {{mode ""}} {
     if {[regexp {STA-0(349|350|351|352|353)|not found} $messages]} {
         stage_error "a constraint matches nothing"
     }
+
+    # Stages read modes on top of one another, so each read must leave the mode pins as its own
+    # constraints set them: scan_en held high in shift alone, and test_mode held in every mode.
+    set expected [dict create func {0 0 X} mbist {0 1 X} shift {1 0 1} capture {1 0 X}]
+    set values [lmap port {test_mode[1] test_mode[0] scan_en} {sta::pin_case_logic_value [sta::find_pin $port]}]
+    set wanted [expr {$mode eq "" ? {X X X} : [dict get $expected $mode]}]
+    if {$values ne $wanted} {
+        stage_error "test_mode\[1\], test_mode\[0\] and scan_en read $values in mode '$mode', $wanted expected"
+    }
+    puts "Mode pins in mode '$mode': test_mode\[1\], test_mode\[0\], scan_en = $values"
+}
+
+# Scan-enable paths before the clock tree
+# scan_en reaches the clock gates' enables, the phase counter and the fail_flag register through a
+# delayed trunk, and the SCE pins through that trunk and an H-tree, each built to arrive after the
+# clock at those pins, about 1.3 ns (gates) and 2.5 ns (registers) after the pad edge at the slow
+# corner.
+# Until the clock tree is built those clocks are ideal, so capture shows the paths missing setup
+# by up to 3 ns, a miss that the tree itself removes. Placement leaves them to the repair after
+# the clock tree. Otherwise it sizes the scan-enable tree up and pads a gate enable with a string
+# of buffers, for nothing.
+proc leave_scan_enable_to_clock_tree {} {
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Unconstrained endpoints, unclocked registers, loops and generated-clock faults stop the stage.

@@ -112,6 +112,7 @@ read_constraints func
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 
 read_constraints capture
+leave_scan_enable_to_clock_tree
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 
 # Legal placement

@@ -3,6 +3,8 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 load_stage $::env(RESULTS)/3_4_place.odb slow
 read_constraints $::env(MODE)
+# Setup from scan_en, left to the clock tree
+leave_scan_enable_to_clock_tree
 set_wire_parasitics
 estimate_parasitics -placement
 

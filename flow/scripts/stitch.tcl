@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/scan_groups.tcl
+source $::env(FLOW_DIR)/scripts/trees.tcl
 load_stage $::env(RESULTS)/3_1_gpl.odb slow
 
 set block [ord::get_db_block]
@@ -118,7 +119,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set by_group($group) [lreplace $by_group($group) $position $position]
 }
 
-set scan_enable [pad_core_net scan_en p2c]
+set scan_enables {}
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set scan_delay_cells 12
 set table [open $::env(RESULTS)/scan_chains.tsv w]
@@ -144,8 +145,7 @@ foreach group {0 1 2 3} {
         # fast corner, while the pad-to-register wire is a few hundred picoseconds. A string of
         # delay cells on the scan branch alone keeps the data until after that edge. Twelve cells
         # gave 0.58 ns of hold slack at the fast corner on a trial tree; the final figure comes
-        # from the scan-in hold report. Outside shift the constraints take these paths as false,
-        # so that setup repair leaves the cells alone.
+        # from the scan-in hold report.
         lassign [[lindex $members 0] getLocation] head_x head_y
         for {set step 0} {$step < $scan_delay_cells} {incr step} {
             set cell [odb::dbInst_create $block $delay_master "scan_in_delay${chain}_$step"]
@@ -163,7 +163,7 @@ foreach group {0 1 2 3} {
             $scan_in connect $previous
             set enable [$inst findITerm SCE]
             $enable disconnect
-            $enable connect $scan_enable
+            lappend scan_enables $enable
             set output [$inst findITerm Q]
             set previous [$output getNet]
             if {$previous eq "NULL"} {
@@ -178,6 +178,154 @@ foreach group {0 1 2 3} {
     }
 }
 close $table
+
+# Scan enable
+# The pad drives a strong buffer beside it, whose trunk runs to the clocking logic that decodes
+# shift. There a delay cell and a second buffer put the gate enables after the clock at the gates,
+# which reaches them about 1.3 ns after the pad edge at the slow corner and 0.9 ns at the fast one.
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+
+# Nearest point of the core outside every macro and its 20 um halo, on a 10 um grid
+proc free_point {x y} {
+    global core macros dbu
+    set step [expr {10 * $dbu}]
+    set halo [expr {20 * $dbu}]
+    set inset [expr {5 * $dbu}]
+    for {set ring 0} {$ring < 200} {incr ring} {
+        set best ""
+        for {set i [expr {-$ring}]} {$i <= $ring} {incr i} {
+            foreach {dx dy} [list $i [expr {-$ring}] $i $ring [expr {-$ring}] $i $ring $i] {
+                set px [expr {round($x + $dx * $step)}]
+                set py [expr {round($y + $dy * $step)}]
+                if {$px < [$core xMin] + $inset || $px > [$core xMax] - $inset ||
+                    $py < [$core yMin] + $inset || $py > [$core yMax] - $inset} continue
+                set clear 1
+                foreach box $macros {
+                    if {$px > [$box xMin] - $halo && $px < [$box xMax] + $halo &&
+                        $py > [$box yMin] - $halo && $py < [$box yMax] + $halo} {
+                        set clear 0
+                        break
+                    }
+                }
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
+                    set best [list $distance $px $py]
+                }
+            }
+        }
+        if {$best ne ""} {
+            return [lrange $best 1 2]
+        }
+    }
+    stage_error "no free core point near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+}
+
+proc chain_cells {master count name input x y} {
+    for {set step 0} {$step < $count} {incr step} {
+        set cell [place_new $master "${name}_$step" $x $y]
+        [$cell findITerm A] connect $input
+        set input [odb::dbNet_create [ord::get_db_block] "${name}_net_$step"]
+        [$cell findITerm X] connect $input
+    }
+    return $input
+}
+
+set pad_net [pad_core_net scan_en p2c]
+set pad_pin [[$block findInst u_pad_scan_en] findITerm p2c]
+set decode_loads [lsearch -all -inline -not -exact [$pad_net getITerms] $pad_pin]
+lassign [free_point {*}[pin_centre [list $pad_pin]]] pad_x pad_y
+lassign [free_point {*}[pin_centre $decode_loads]] logic_x logic_y
+set trunk [chain_cells sg13g2_buf_8 1 scan_enable_pad_driver $pad_net $pad_x $pad_y]
+set received [chain_cells sg13g2_buf_4 1 scan_enable_trunk_receiver $trunk $logic_x $logic_y]
+set delayed [chain_cells sg13g2_dlygate4sd3_1 1 scan_enable_trunk_delay $received $logic_x $logic_y]
+set decode_input [chain_cells sg13g2_buf_4 1 scan_enable_trunk_driver $delayed $logic_x $logic_y]
+foreach iterm $decode_loads {
+    move_load $iterm $decode_input
+}
+
+# Scan mode decode
+# The registers shift only with test_mode at 10 and scan_en high, so that scan_en is ignored in
+# every other mode.
+set decode [place_new sg13g2_nand3b_1 scan_enable_decode $logic_x $logic_y]
+[$decode findITerm A_N] connect [pad_core_net "test_mode\[0\]" p2c]
+[$decode findITerm B] connect [pad_core_net "test_mode\[1\]" p2c]
+[$decode findITerm C] connect $decode_input
+set decoded [odb::dbNet_create $block scan_enable_decoded_n]
+[$decode findITerm Y] connect $decoded
+set inverter [place_new sg13g2_inv_2 scan_enable_decode_inverter $logic_x $logic_y]
+[$inverter findITerm A] connect $decoded
+set shift_enable [odb::dbNet_create $block scan_enable_decoded]
+[$inverter findITerm Y] connect $shift_enable
+set root [chain_cells sg13g2_buf_16 1 scan_enable_root $shift_enable $logic_x $logic_y]
+
+# Scan enable tree
+# An H-tree over the core, so that every SCE pin is reached through the same levels over wires of
+# about the same length, and the far pins come little later than the near ones. Level 0 is the
+# core's centre, each node drives the centres of those quarters of its square that hold SCE pins,
+# and a node of level 3 (a square of about 260 um) drives, eight at most to a net, leaf buffers
+# over at most eight pins within 150 um. The earliest arrival at the SCE pins then falls after the latest register clock
+# at both corners, so a rise of scan_en just after the capture edge is not taken by that edge, and
+# no hold buffer is needed at the leaves. A node that falls on a macro moves to the nearest free
+# point.
+set leaf_span [expr {150 * $dbu}]
+proc tree_node {x0 y0 x1 y1 level iterms} {
+    global leaf_span
+    lassign [free_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+    set node [clock_buffer [expr {$level < 2 ? "sg13g2_buf_16" : "sg13g2_buf_8"}] $x $y scan_enable]
+    set output [[$node findITerm X] getNet]
+    if {$level == 3} {
+        set leaves {}
+        foreach part [bisect [lmap iterm $iterms {concat $iterm [pin_centre [list $iterm]]}] $leaf_span] {
+            set run [lmap place $part {lindex $place 0}]
+            set leaf [clock_buffer sg13g2_buf_2 {*}[pin_centre $run] scan_enable]
+            foreach iterm $run {
+                move_load $iterm [[$leaf findITerm X] getNet]
+            }
+            lappend leaves [$leaf findITerm A]
+        }
+        # More than eight leaves get a level of their own, as repair would otherwise split the
+        # node's net with sg13g2_buf_1 cells.
+        spread [$node findITerm X] $leaves sg13g2_buf_8 [expr {2 * $leaf_span}] scan_enable
+        return [$node findITerm A]
+    }
+    set xm [expr {($x0 + $x1) / 2}]
+    set ym [expr {($y0 + $y1) / 2}]
+    foreach quarter [list [list $x0 $y0 $xm $ym] [list $xm $y0 $x1 $ym] [list $x0 $ym $xm $y1] [list $xm $ym $x1 $y1]] {
+        lassign $quarter qx0 qy0 qx1 qy1
+        set inside {}
+        foreach iterm $iterms {
+            lassign [pin_centre [list $iterm]] px py
+            if {$px >= $qx0 && ($px < $qx1 || ($qx1 == $x1 && $px <= $qx1)) &&
+                $py >= $qy0 && ($py < $qy1 || ($qy1 == $y1 && $py <= $qy1))} {
+                lappend inside $iterm
+            }
+        }
+        if {[llength $inside] > 0} {
+            [tree_node $qx0 $qy0 $qx1 $qy1 [expr {$level + 1}] $inside] connect $output
+        }
+    }
+    return [$node findITerm A]
+}
+set top [tree_node [$core xMin] [$core yMin] [$core xMax] [$core yMax] 0 $scan_enables]
+$top connect $root
+puts "Scan enable: [llength $scan_enables] SCE pins, $::buffer_count tree buffers"
+
+# Repair must neither remove nor resize the delay cell. Its supplies are joined first, because
+# global_connect skips a dont_touch cell. Only a cell whose input is local is held, since repair
+# cannot buffer a long net in front of a dont_touch load (RSZ-3006), which is why the trunk ends
+# in a receiver buffer.
+global_connect
+foreach inst [$block getInsts] {
+    if {[regexp {^scan_enable_trunk_delay_\d+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # Every scan register must now be on a chain
 set open_pins 0
