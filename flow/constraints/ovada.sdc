@@ -110,10 +110,16 @@ set ring_inputs [get_ports {ring_sdi ring_load}]
 set static_inputs [get_ports {test_mode[*] scan_en rst_core_n rst_rx_n rst_ring_n}]
 
 # Pattern outputs and fail status
+# In capture pat_data carries each chain's first bit out, which the tester strobes against the
+# clk_core pin as in shift (Cycle after capture), so there only the other outputs keep pat_clk.
 if {$mode ne "shift"} {
+    set strobed [concat $pattern_outputs [get_ports fail_flag]]
+    if {$mode ne "capture"} {
+        set strobed [concat $strobed $data_outputs]
+    }
     set outside [list -clock pat_clk]
-    set_output_delay {*}$outside -max 4.5 [concat $pattern_outputs $data_outputs [get_ports fail_flag]]
-    set_output_delay {*}$outside -min 0.0 [concat $pattern_outputs $data_outputs [get_ports fail_flag]]
+    set_output_delay {*}$outside -max 4.5 $strobed
+    set_output_delay {*}$outside -min 0.0 $strobed
 }
 
 # Returned data
@@ -210,15 +216,13 @@ if {$mode in {func mbist flow} && [llength $chain_heads] > 0} {
 # shift. The data pins are strobed 4.5 ns before the next edge, and the scan inputs change within
 # 4.5 ns after the capture edge, both referred to the clk_core pin.
 if {$mode eq "capture"} {
-    set outside [list -clock clk_core -add_delay]
+    set outside [list -clock clk_core]
     set_output_delay {*}$outside -max 4.5 $data_outputs
     set_output_delay {*}$outside -min 0.0 $data_outputs
-    set first_out [list -from [get_clocks clk_core] -through [get_pins {u_pad_pat_data_*/c2p}] \
-        -to [get_clocks clk_core]]
     # First scan-out bit after capture, strobed before the edge a group period later
-    set_multicycle_path 4 -setup {*}$first_out
+    set_multicycle_path 4 -setup -to $data_outputs
     # Hold against the capture edge
-    set_multicycle_path 3 -hold {*}$first_out
+    set_multicycle_path 3 -hold -to $data_outputs
     if {[llength $chain_heads] > 0} {
         set first_in [list -from $returned_data -to [get_pins $chain_heads]]
         # First scan-in bit after capture, taken at the edge a group period later
