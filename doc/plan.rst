@@ -1591,3 +1591,15 @@ In run G9 the change took the same two spares; the touched nets gained 376.8 um 
 detailed router also moved two neighbouring nets on Metal1 to Metal3, so eight nets were
 rerouted. The paths through the new gates kept 1.88 ns of setup slack at the slow corner, and
 ``frozen`` again found no cell added, removed, moved or resized (G9's run record).
+
+Releases 1.0.3 and 1.1.2
+------------------------
+
+Release 1.0.3 changes the flow and the constraints only, with release 1.0's RTL and bench locked
+as released. The stitch stage adds the scan-enable decode and distribution of Scan enable, so
+that ``scan_en`` acts in scan mode alone, and the clock stage drives each group's gate enables
+from a strong buffer. Capture times ``scan_en`` with its 0 to 5 ns budget at every corner, and
+times ``pat_data`` and the chain heads to the 40 ns cycle after capture (Capture). Release 1.1.2
+is release 1.1's patch and ECO scripts on release 1.0.3's database. Release 1.0.3's database hash
+was recorded in ``eco/released_bases.txt`` from a clean build of an earlier commit (run D4) before
+the release run, so that release 1.1.2's own log names its base.

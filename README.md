@@ -168,9 +168,9 @@ first stage names it as release 1.0.1's base.
 | `model/` | Python reference model, with a release setting, and the generator of `tests/cases/` |
 | `tests/cases/` | generated bench cases (ring programs, DUT faults, expected vectors and read-back) |
 | `flow/` | ORFS synthesis settings, the SDC for all four modes, our OpenROAD stages, the GDS scripts |
-| `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, hold buffers, filled rows), and the stage-by-stage comparison of two builds |
+| `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, scan-enable paths, hold buffers, filled rows), the static-pin report, and the stage-by-stage comparison of two builds |
 | `eco/` | releases 1.1 and 1.1.1: the patch of RTL, cases and bench, the ECO's stages, its net finder, the record of released bases and the check of its start database, touched-path report, layer comparison and picture |
-| `signoff/` | sign-off configurations of the released chip and of release 1.1, the specification's locked limits |
+| `signoff/` | sign-off configurations of the released chip and of release 1.1, their mode-11 equivalence configurations, the specification's locked limits |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs, run records, layout picture |
 
@@ -193,6 +193,10 @@ PDK in `$PDK_ROOT`. `build/` holds every result and can be removed at any time.
 | `make signoff-chip` | everything from a clean checkout to the released chip's GDS, its full sign-off run, a second run for power and IR with the shift workload, and the own checks (run G9: SIGNOFF PASS, every own check PASS) |
 | `make signoff-eco` | the release 1.1.1 ECO from `build/flow/6_final.odb` to its GDS, `signoff/ovada_eco.toml` with both workloads, and every own check on the ECO's database and netlist |
 | `make own-checks` | the project's own checks on the final netlist and database |
+| `make scan-enable-check` | the paths from `scan_en` in capture on the final database with sign-off's parasitics, at the slow and fast corners, by kind of endpoint, with the hold cells on them |
+| `make scan-enable-cts` | the same at the clock tree on the placement estimate, with the 0.45 ns hold margin for the tree to the SCE pins |
+| `make mode11-equiv` | sign-off's equivalence proof with `test_mode[0]` held high (modes 01 and 11), `signoff/ovada_mode11.toml` |
+| `make static-pins` | the worst setup and hold from each static pin in every mode at the slow and fast corners, and with `test_mode` freed in func and capture |
 | `make handoff` | after `make signoff`: `make handoff-chip`, then `make handoff-eco` |
 | `make handoff-chip` | GDS, netlists, LEF, Liberty at the slow and fast corners, SPEF at the slow, typical and fast corners, the SDC of each mode, per-mode hold reports and per-mode IR reports with drop maps, into `build/handoff` |
 | `make handoff-eco` | the same views and reports of release 1.1.1, into `build/eco/handoff` |
