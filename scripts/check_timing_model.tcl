@@ -181,8 +181,12 @@ dict for {key flat} $plain {
 
 # Arcs of every data port
 # Each timed input needs setup and hold arcs and each output a clock arc. Clocks, inputs held by
-# case analysis and the asynchronous reset pins get none.
+# case analysis and the asynchronous reset pins get none. An input that the mode's constants on
+# other pins keep from every timed endpoint gets none either, and flat timing must agree: in func,
+# scan_en is decoded with test_mode = 10 and reaches no endpoint (interface specification, pin
+# table: ignored in other modes). Such inputs are listed in the report.
 set missing {}
+set unreached {}
 set reset_names [lmap port $reset_pins {get_full_name $port}]
 foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -191,6 +195,15 @@ foreach port [get_ports *] {
     if {$direction eq "input"} {
         if {[sta::is_clock_src $pin] || [sta::pin_sim_logic_value $pin] in {0 1}} continue
         if {$name in $reset_names} continue
+        if {![llength [find_timing_paths -from [get_ports $name] -path_delay min_max -group_path_count 1]]} {
+            lappend unreached $name
+            foreach type {setup_rising hold_rising} {
+                if {[dict exists $kinds [list $name $type]]} {
+                    lappend faults "$name has a $type arc but no timed path in flat timing"
+                }
+            }
+            continue
+        }
         set needed {setup_rising hold_rising}
     } elseif {$direction eq "output"} {
         set needed {rising_edge}
@@ -208,6 +221,7 @@ if {[llength $missing]} {
 }
 
 puts ""
+puts "Inputs with no timed path in this mode, and so no arc: [expr {[llength $unreached] ? [join $unreached {, }] : {none}}]"
 if {[llength $faults]} {
     puts "FAIL timing model $corner: [join $faults {; }]"
     exit 1
