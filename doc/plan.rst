@@ -617,14 +617,14 @@ Capture
 ``scan_en`` may change only while the counter reads 0, that is after a whole number of
 four-edge rounds. In capture all four gates open on the same edge, the phase counter holds at
 0, and the next shift therefore starts with group 0 again. ``pat_clk`` runs in capture, so the
-outputs are timed against it as in functional mode.
+pattern outputs, ``fail_flag`` and ``ring_sdo`` are timed against it as in functional mode.
 
 The capture edge also launches every chain's first bit out, and group 0 shifts again at the next
-``clk_core`` edge. Its chain tails are clocked 2.7 ns after the pin and the output pad takes
-4.5 ns into 10 pF at the slow corner, so a strobe 4.5 ns before a next edge 10 ns later cannot
-be met, and the scan-in delay cells take about 7 ns on their own. The interface specification
+``clk_core`` edge. Its chain tails are clocked 2.2 ns after the pin and the output pad takes
+4.5 ns into 10 pF at the slow corner, 7.35 ns in all in release 1.0.3, so a strobe 4.5 ns before
+a next edge 10 ns later cannot be met, and the scan-in delay cells take about 7 ns on their own. The interface specification
 therefore stretches the cycle after the last capture edge to a group period (40 ns). The capture
-constraints time ``pat_data`` against ``clk_core`` with a 4.5 ns output delay and the chain
+constraints time ``pat_data`` against ``clk_core`` alone with a 4.5 ns output delay and the chain
 heads' scan inputs from ``rtn_data`` with a 4.5 ns input delay, both over four periods for setup
 and against the capture edge itself for hold.
 

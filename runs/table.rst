@@ -2,7 +2,7 @@ Runs
 ====
 
 Mutant runs are recorded in `Mutants <mutants.rst>`_. ``signoff.csv`` holds the main figures
-of run G9 (rows ``ovada``, release 1.0.2, and ``ovada_eco``, release 1.1.1), written by ``make signoff``
+of run G12 (rows ``ovada``, release 1.0.3, and ``ovada_eco``, release 1.1.2), written by ``make signoff``
 (``signoff run --record``), against which later runs are compared. The ECO runs route only the
 touched nets with an incremental global route, whose overflow is not reported.
 
@@ -344,3 +344,95 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - not run
      - 31,577 cells
      - `Releases 1.0.2 and 1.1.1 <g9_release.rst>`_
+   * - B1 (rebuild of release 1.0.2)
+     - 87c06f5
+     - GDS; final database equal to release 1.0.2's; scan-enable paths measured with ``scan_en``
+       free
+     - not signed off
+     - 
+     - capture, freed ``scan_en``: SCE -0.430 (slow), -0.380 (fast)
+     - 0
+     - not run
+     - 31,577 cells
+     - `S13 <s13_scan_enable.rst>`_
+   * - S13 (scan enable)
+     - working tree of 5108db3
+     - GDS; sign-off's timing group, ``equiv``, ``rtl``, ``structure``, ``crossings``,
+       ``gatesim`` and ``lvs``
+     - 0.16 / 0.16
+     - 0.0 / 0.0
+     - 0.05 / 0.05
+     - 0
+     - not run
+     - 55.9%, 31,455 cells
+     - `S13 <s13_scan_enable.rst>`_
+   * - D4 (released base)
+     - f58967f
+     - final database, hash recorded for release 1.0.3
+     - not signed off
+     - 
+     - 
+     - 0
+     - not run
+     - 31,455 cells
+     - `Releases 1.0.3 and 1.1.2 <g12_release.rst>`_
+   * - G10 (releases 1.0.3 and 1.1.2, cut off)
+     - cc69f6e
+     - GDS and ECO GDS, both sign-offs and own checks; the machine was shut down during the hand-off
+     - 0.16 / 0.16
+     - 0.0 / 0.0
+     - 0.05 / 0.05
+     - 0
+     - 0
+     - 55.9%, 31,455 cells
+     - `Releases 1.0.3 and 1.1.2 <g12_release.rst>`_
+   * - D5 (repeat)
+     - cc69f6e
+     - second clean clone to both GDS, compared with G10
+     - not signed off
+     - 
+     - 
+     - 0
+     - not run
+     - 31,455 cells
+     - `Releases 1.0.3 and 1.1.2 <g12_release.rst>`_
+   * - G11 (releases 1.0.3 and 1.1.2)
+     - cc69f6e
+     - both sign-offs and own checks; hand-off failed in the timing-model check (scan_en arcs), release runs SIGNOFF PASS
+     - 0.16 / 0.16
+     - 0.0 / 0.0
+     - 0.05 / 0.05
+     - 0
+     - 0
+     - 55.9%, 31,455 cells
+     - `Releases 1.0.3 and 1.1.2 <g12_release.rst>`_
+   * - D6 (repeat)
+     - cc69f6e
+     - second clean clone to both GDS, compared with G11
+     - not signed off
+     - 
+     - 
+     - 0
+     - not run
+     - 31,455 cells
+     - `Releases 1.0.3 and 1.1.2 <g12_release.rst>`_
+   * - G12 (releases 1.0.3 and 1.1.2)
+     - 302f06d
+     - GDS and ECO GDS, both sign-offs, own checks, hand-off, release
+     - 0.16 / 0.16
+     - 0.0 / 0.0
+     - 0.05 / 0.05
+     - 0
+     - 0
+     - 55.9%, 31,455 cells
+     - `Releases 1.0.3 and 1.1.2 <g12_release.rst>`_
+   * - D7 (repeat)
+     - 302f06d
+     - second clean clone to both GDS, compared with G12
+     - not signed off
+     - 
+     - 
+     - 0
+     - not run
+     - 31,455 cells
+     - `Releases 1.0.3 and 1.1.2 <g12_release.rst>`_

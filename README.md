@@ -5,23 +5,24 @@ cycle of its 100 MHz core clock it sends one test vector (20-bit address, 16-bit
 strobes and a forwarded clock) to the device under test, compares the data that comes back
 against what it expected, and records fails in a bitmap and in row and column fail counters for
 redundancy analysis. A serial register ring configures it. The chip is built flat with its pad
-ring: 89 pads, ten SRAMs, 31,577 standard cells in the routed chip of run G9, and
+ring: 89 pads, ten SRAMs, 31,455 standard cells in the routed chip of run G12, and
 staggered-clock full scan in four groups of four chains.
 
 ![Routed chip](runs/layout.png)
 
-The picture is the routed chip of run G9, release 1.0.2 (2.81 mm die): fail bitmaps on the south
+The picture is the routed chip of run G12, release 1.0.3 (2.81 mm die): fail bitmaps on the south
 edge east of the analog keep-out, counters above them, the descriptor and scramble tables in the
 top row, the topology table and the delay line in the east strip.
 
-**Status: signed off.** Releases 1.0.2 and 1.1.1 are run G9, built from a clean clone of commit
-9450b9a: `make signoff JOBS=8` gave SIGNOFF PASS for the released chip and for its ECO in all four
-modes at three corners, every own check passed on both, and both `--release` runs gave SIGNOFF
-PASS. A second clean clone of the same commit built both layouts with every file equal, byte for
-byte, so a clean checkout rebuilds the releases exactly (hashes under Releases). Release 1.1.1
-is release 1.0.2 after a metal-only functional ECO that enables a compare only while a pattern
-runs. One mutant still survives the testbench of both releases (see Targets), within the mutant
-bars. The runs are in [runs/table.rst](runs/table.rst).
+**Status: signed off.** Releases 1.0.3 and 1.1.2 are run G12, built from a clean clone of commit
+302f06d: `make signoff JOBS=8` gave SIGNOFF PASS for the released chip and for its ECO in all four
+modes at three corners, every own check passed on both, `make handoff JOBS=8` passed, and both `--release` runs gave
+SIGNOFF PASS. A second clean clone of the same commit built both layouts with every file equal, byte for
+byte (hashes under Releases). Release 1.0.3 times `scan_en` in capture and ignores it outside
+scan mode; release 1.1.2 is release 1.0.3 after the metal-only functional ECO of release 1.1,
+which enables a compare only while a pattern runs. One mutant still survives the testbench of
+both releases (see Targets), within the mutant bars. The runs are in
+[runs/table.rst](runs/table.rst).
 
 ## RTL freeze
 
@@ -41,103 +42,130 @@ the 200 x 200 um keep-out.
 
 ## Targets and results
 
-Figures of releases 1.0.2 and 1.1.1 come from run G9 (`make signoff JOBS=8` and `make handoff
-JOBS=8` at commit 9450b9a). Timing is sign-off's, with extracted parasitics and 5% derates. The
-figures of releases 1.0.1 (G7) and 1.1 (G8) are in their run records.
+Figures of releases 1.0.3 and 1.1.2 come from run G12 (`make signoff JOBS=8` and `make handoff
+JOBS=8` at commit 302f06d). Timing is sign-off's, with extracted parasitics and 5% derates. The
+figures of earlier releases are in their run records.
 
-| Target | Limit | Release 1.0.2 (G9) | Release 1.1.1 (G9) |
+| Target | Limit | Release 1.0.3 (G12) | Release 1.1.2 (G12) |
 |---|---|---|---|
 | Throughput | 1 vector and 1 fail-map update per cycle | 1 and 1 (workload run, RTL and both netlists) | 1 and 1 (workload run, patched RTL and both netlists) |
-| Setup, slow corner, 0.3 ns uncertainty | 10 ns | func 0.100 ns, mbist 0.100 ns, shift 0.289 ns, capture 0.100 ns; typical and fast corners met | func 0.100 ns, mbist 0.100 ns, shift 0.289 ns, capture 0.100 ns; paths through the new gates at least 1.88 ns (func, slow) |
-| Hold, every mode, slow and fast corners | 0 ns | met, 0.047 ns at worst (fast); per-mode reports from `make handoff` equal sign-off's | met, 0.047 ns at worst; the hand-off reports equal sign-off's |
-| Output and input delays against the pins, each port with its bond pad | 4.5 ns, ring 20 ns, static 5 ns | met in every mode and corner | met in every mode and corner |
-| Insertion delay | 3.5 ns | 2.942 ns slow, 1.335 ns fast, in every mode (own report) | 2.942 ns slow, 1.335 ns fast (own report) |
-| Skew per domain and shift group | 0.6 ns | func domain 0.485 ns; shift groups at most 0.426 ns; capture 0.485 ns, at the slow corner (own report) | func 0.485 ns, shift groups at most 0.426 ns, capture 0.485 ns (own report) |
-| Hold buffers | under 8% of cell area, every mode | 402 buffers, 1.06% (own report) | 402 buffers, 1.06% (own report) |
-| Static IR drop, functional (march against a DUT failing every read) | 2% at 1.25 times the workload power | 0.436% (5.23 mV, VDD) | 0.436% (5.23 mV, VDD) |
-| Static IR drop, shift (random fill) | as above | 0.310% (3.73 mV, VDD) | 0.310% (3.73 mV, VDD) |
-| Power | | 129.5 mW (pads 86.2 mW) over the functional march, 74.8 mW (pads 49.8 mW) over a full shift load | 129.5 mW and 74.8 mW |
-| FIFO to fail status | 5 core cycles | 3 register stages (own check) | 3 register stages (own check) |
+| Setup, slow corner, 0.3 ns uncertainty | 10 ns | func 0.162 ns, mbist 0.162 ns, shift 0.129 ns, capture 0.162 ns; typical and fast corners met | func 0.162 ns, mbist 0.162 ns, shift 0.129 ns, capture 0.162 ns |
+| Hold, every mode, slow and fast corners | 0 ns | met, 0.046 ns at worst (fast); per-mode reports from `make handoff` equal sign-off's to 0.1 ps | met, 0.046 ns at worst; the hand-off reports equal sign-off's to 0.1 ps |
+| Signal pins against their clocks, each port with its bond pad | 4.5 ns, ring 20 ns | met in every mode and corner; in capture `pat_data` and the chain heads to the 40 ns cycle after capture | met in every mode and corner |
+| Static pins, 5 ns against `clk_core` | the specification's pin rules | `scan_en`: timed in capture at every corner, setup 0.381 ns (slow), hold 0.077 ns (fast); reaches nothing in func and mbist; held high in shift. `test_mode`: held in every mode, since it changes only in reset (freed in func and capture: setup -2.417 ns, func, and -0.863 ns, capture; hold -1.621 ns; slow corner). Resets: bounded to 15 ns in func and mbist, at least 7.69 ns to spare (slow); held high in shift and capture (`make static-pins`) | the same (`make static-pins` on the ECO's database gave the same figures) |
+| `scan_en` ignored outside scan mode | modes 00, 01 and 11 | equivalence with `scan_en` free in 00 and 01 (sign-off) and in 01 and 11 (`make mode11-equiv`) | the same on the ECO's netlists |
+| Insertion delay | 3.5 ns | 2.913 ns slow, 1.346 ns fast, in every mode (own report) | the same (own report) |
+| Skew per domain and shift group | 0.6 ns | func domain 0.471 ns; shift groups at most 0.428 ns; capture 0.471 ns, at the slow corner (own report) | the same (own report) |
+| Hold buffers | under 8% of cell area, every mode | 585 buffers, 1.53% (own report, scan delay cells counted) | the same |
+| Static IR drop, functional (march against a DUT failing every read) | 2% at 1.25 times the workload power | 0.435% (5.22 mV, VDD) at 1.25 times; sign-off 0.348% at the workload power (hand-off IR report) | 0.435% (5.22 mV, VDD); sign-off 0.348% |
+| Static IR drop, shift (random fill) | as above | 0.315% (3.78 mV, VDD) at 1.25 times; sign-off 0.252% at the workload power (hand-off IR report) | 0.315% (3.78 mV, VDD); sign-off 0.252% |
+| Power | | 129.5 mW (pads 86.2 mW) over the functional march, 74.9 mW (pads 49.8 mW) over a full shift load | 129.5 mW and 74.9 mW |
+| FIFO to fail status | 5 core cycles | 3 register stages (own check) | the same (own check) |
 | Scan shift | every chain of every group | flush passes through 16 chains of 322 to 349, checked against the integration notes, 15,716 shift edges and a capture (own check) | flush passes, the same 16 chains (own check) |
-| Four-state reset | no control output unknown | passes, 8 runs, netlist and RTL (own check) | passes, 8 runs (own check) |
+| Four-state reset | no control output unknown | passes, 8 runs, netlist and RTL (own check) | the same (own check) |
 | Memory self-test on the final netlist | passes | passes with the bench's SRAM models (gatesim) and with the kit's SRAM models (own run) | passes with the bench's and with the kit's SRAM models |
-| Standard cells | about 30,000 | 23,776 synthesized (sign-off's count), 31,577 placed and routed, 319 of them spares | 23,770 synthesized from the patched RTL, 31,577 placed and routed; two spares now used |
-| Core utilization | 53% at RTL freeze | 53.0% frozen netlist; 55.3% placed, 56.3% routed | 56.3% routed, no cell added |
+| Standard cells | about 30,000 | 23,776 synthesized (sign-off's count), 31,455 placed and routed, 319 of them spares | 23,770 synthesized from the patched RTL, 31,455 placed and routed; two spares now used |
+| Core utilization | 53% at RTL freeze | 53.0% frozen netlist; 55.4% placed (floorplan check), 55.9% routed (sign-off) | 55.9% routed, no cell added |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% (patched copy) |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; survivor: the ring's new_request held at 1 in the request-data logic, which no pin shows | 30 of 30, 19 of 20, the same survivor; `test=late_latency` kills the mutant that drops `running` (G8 record) |
 | Slew, capacitance | Liberty limits | met | met |
 | DRC | no marker | no marker | no marker |
 | LVS | clean | clean | clean |
-| Antennas | none | none (208 diodes) | none (208 diodes, none added) |
-| Metal-only change (release 1.1.1) | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 and their vias unchanged; 8 nets rerouted (6 touched, 2 neighbours) |
-| Exact rebuild | | a second clean clone gave the same database, DEF and GDS (run D3) | the same, for the ECO's database, DEF and GDS (run D3) |
+| Antennas | none | none (154 diodes) | none (154 diodes, none added) |
+| Metal-only change (release 1.1.2) | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 and their vias unchanged; 8 nets rerouted (6 touched, 2 neighbours) |
+| Exact rebuild | | a second clean clone gave the same database, DEF and GDS (run D7; D5 and D6 at cc69f6e) | the same, for the ECO's database, DEF and GDS (runs D7, D5 and D6) |
 
 ## Releases
 
-### Release 1.0.2
+### Release 1.0.3
 
-Release 1.0.2 is release 1.0.1 with a flow that repeats: the RTL and the testbench are release
-1.0's, locked as released, and only the flow changed. Release 1.0.1's placement stage ran
-`optimize_mirroring`, which gave one of three results from one input in four runs on one machine,
-so that a clean checkout rebuilt a chip whose base layers were not the release's. The placement
-stage now leaves it out: in G7 it shortened the placed wire length by 1.5%, and none of that was
-left after routing (run D1's record). The GDS writers stamp no time and insert the fill in a
-fixed order, the synthesized netlists name their sources relative to the checkout, and the ECO
-routes its touched nets in name order. [runs/d1_repeat.rst](runs/d1_repeat.rst) gives the
-stage-by-stage comparisons that found each of these.
+Release 1.0.3 is release 1.0.2 with a flow and constraints that time `scan_en` and make the chip
+ignore it outside scan mode; the RTL and the testbench are release 1.0's, locked as released.
+Release 1.0.2's SCE pins took the `scan_en` pad directly, so `scan_en` acted in modes 00, 01 and 11,
+against the interface specification's pin table, and every sign-off mode held it by case
+analysis, so its change at speed around a capture was timed nowhere. Freed in capture, release
+1.0.2 missed setup into the group gates' enables (-0.685 ns) and hold at the SCE pins (-0.430 ns
+slow, -0.380 ns fast). The stitch stage now decodes `scan_en` with `test_mode` = 10 for the SCE
+pins and builds its distribution for the capture windows: a buffer at the pad, a delayed trunk to
+the clocking logic, and an H-tree to the 5,363 SCE pins (plan, Scan enable). Capture times
+`scan_en` with its 0 to 5 ns budget at every corner, and the cycle after the last capture edge
+is 40 ns (interface specification, Scan), to which capture times `pat_data` and the chain heads.
+[runs/s13_scan_enable.rst](runs/s13_scan_enable.rst) records the design and its trials.
 
-Release 1.0.2 and release 1.1.1 are run G9 at commit 9450b9a: in a fresh clone with an empty
-`build/`, `make signoff JOBS=8` (104 minutes, exit status 0), `make handoff JOBS=8` (5 minutes), and then `signoff
-run signoff/ovada_eco.toml --release` and `signoff run signoff/ovada.toml --release` side by side
-(36 minutes, both SIGNOFF PASS), with nothing changed in between. The run record is
-[runs/g9_release.rst](runs/g9_release.rst).
+Releases 1.0.3 and 1.1.2 are run G12 at commit 302f06d: in a fresh clone with an empty
+`build/`, `make signoff JOBS=8`, `make handoff JOBS=8`, and then both `--release` runs side by
+side, with nothing changed in between. The run record is [runs/g12_release.rst](runs/g12_release.rst).
+It also records runs G10 and G11 at cc69f6e: G10's machine was shut down during its hand-off, and
+G11's hand-off stopped in the timing-model check, which asked `scan_en` for arcs in func, where it
+has no timed path; 302f06d changes that check alone.
 
-### Release 1.1.1
+### Release 1.1.2
 
-Release 1.1.1 is release 1.1's change on release 1.0.2's database: the same patch
-(`eco/release_1_1.patch`), the same ECO stages, and the same spare cells. Release 1.1 removes the
-one hazard that release 1.0 left to the tester (interface specification, Receive FIFO and
-receive valid): a compare acts only while `running` is 1, so a `LATENCY` write after a pattern
-affects the next pattern only. It is a metal-only ECO on the released routed database (plan,
-Release 1.1). The released RTL, testbench and flow stay as they are; the patch is applied to a
-copy under `build/eco/src`, which is synthesized for the equivalence proof and simulated by the
-ECO's sign-off, `signoff/ovada_eco.toml`. The ECO connects a spare inverter and a spare NAND2 of
-cluster `spare_21`, routes only the touched nets again, and passes sign-off's `frozen` check with
-no cell added, removed, moved or resized. The masks that change are Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1,
-TopVia2 and TopMetal2 stay as released. [runs/layout_eco.png](runs/layout_eco.png) shows the
-touched nets.
+Release 1.1.2 is release 1.1's change on release 1.0.3's database: the same patch
+(`eco/release_1_1.patch`) and the same ECO stages. Release 1.1 removes the one hazard that
+release 1.0 left to the tester (interface specification, Receive FIFO and receive valid): a
+compare acts only while `running` is 1, so a `LATENCY` write after a pattern affects the next
+pattern only. It is a metal-only ECO on the released routed database (plan, Release 1.1). The
+released RTL, testbench and flow stay as they are; the patch is applied to a copy under
+`build/eco/src`, which is synthesized for the equivalence proof and simulated by the ECO's
+sign-off, `signoff/ovada_eco.toml`. [runs/layout_eco.png](runs/layout_eco.png) shows the touched
+nets.
 
 ### Rebuilding the releases exactly
 
-A clean checkout of 9450b9a rebuilds releases 1.0.2 and 1.1.1 exactly: `make signoff JOBS=8` then
+A clean checkout of 302f06d rebuilds releases 1.0.3 and 1.1.2 exactly: `make signoff JOBS=8` then
 `make handoff JOBS=8`, in a fresh clone with an empty `build/`. Later commits change no stage's
-input (only the IR reports' header and documents), so their clean builds should give the same
-files; that was checked for 9450b9a only. Run G9 and a second fresh clone of
-the same commit, run D3 (`make gds eco-gds eco-synth JOBS=8` in a folder of another name length),
-gave equal files at every stage, from the synthesized netlist to both GDS (`COMPARE PASS: 42 of 42 files equal`):
+input, only documents and records. Run G12 and a second fresh clone of the same commit, run D7
+(`make gds eco-gds eco-synth JOBS=8`), gave equal files at every stage, and so did runs G10, G11,
+D5 and D6 at cc69f6e, whose stage inputs are the same:
+
+| File | sha256 (runs G12 and D7; G10, G11, D5 and D6) |
+|---|---|
+| `build/flow/6_final.odb` (release 1.0.3) | `68c65ecf2a54988b5fc55caedd71d35029c1701cbbd28074bb8d8dcd0d309c75` |
+| `build/flow/6_final.def` | `f2268cb8b3eeb293fe6ef01359be516fba1f2c0f1961f42292d98980da371c77` |
+| `build/flow/6_final.gds` | `0fd060dc526796790d5890d2bea3e8503435b236862ff6f8b3c4046c82804358` |
+| `build/eco/7_final.odb` (release 1.1.2) | `e57daa2f1b076308a20da622b62c43bc6bddf15485d2ad895f61bb072c5ba5eb` |
+| `build/eco/7_final.def` | `437721eaa12d126c1e73f4f8754de177c351731b21ed93cce14ac885236b3531` |
+| `build/eco/7_final.gds` | `6b0d06652f8194c399d23e312c7a45a76dfd899c73d1557266e7e17ab4bd3787` |
+
+Runs S13 (the working tree before the last constraint change) and D4 (f58967f) gave the same
+`6_final.odb`.
+
+`$PYTHON_EXE scripts/compare_builds.py BUILD_A BUILD_B` compares two builds so, stage by stage,
+and names the first stage that differs. The layout repeats at one thread count: `JOBS` is part of
+every stage's stamp, and other counts were not tried. G10 and D5 ran on one machine of the
+project's kind, G11, G12, D6 and D7 on another, with equal files.
+
+The ECO starts from whatever `build/flow/6_final.odb` the build holds. Its first stage,
+`7_1_connect`, logs the sha256 of that database and names the release whose final database it is,
+from `eco/released_bases.txt` (releases 1.0.1, 1.0.2 and 1.0.3), or says that it is none.
+Release 1.0.3's hash was recorded there from run D4, a fresh clone of the earlier commit f58967f
+built to `6_final.odb`, before the release run. `make signoff` repeats the line at the end of its
+summary. In G12 it read:
+
+    ECO start database build/flow/6_final.odb sha256 68c65ecf2a54988b5fc55caedd71d35029c1701cbbd28074bb8d8dcd0d309c75: the released base of release 1.0.3 (first built in run D4 at commit f58967f)
+
+Release 1.0.2 and release 1.1.1 stay rebuildable at 9450b9a, as run G9 built them, and at any later
+commit before 5108db3: run B1, a fresh clone of 87c06f5, rebuilt release 1.0.2's final database
+with its released hash (`9a38ccdc…`). Check out such a commit, link or create an empty `build/`,
+and run `make signoff JOBS=8` then `make handoff JOBS=8`. Their record is
+[runs/g9_release.rst](runs/g9_release.rst), with the hashes:
 
 | File | sha256 (runs G9 and D3) |
 |---|---|
 | `build/flow/6_final.odb` (release 1.0.2) | `9a38ccdc177f9692922dc501f86d3e638f4ea198a2ae08c3782ff962c7b942aa` |
-| `build/flow/6_final.def` | `adce0d4411a4061a22558523ae2b99c54da8f765fd75fd595fe9927681a74b5f` |
 | `build/flow/6_final.gds` | `4e21d0695c74df58b66d56792aedee9a62d0b2942091cbc692da5e08e2087cda` |
 | `build/eco/7_final.odb` (release 1.1.1) | `23812720c54fca716fc9e1f5a9e6d2407d2a0f6bcde37d85fe1abac1f2ce959f` |
-| `build/eco/7_final.def` | `ae260854d4427666511661b2854bf4d1553f624e91f12563a4502f03302a5034` |
 | `build/eco/7_final.gds` | `0830749db36c346182f2dc54474ba865c0ee37c6caadb666121e30ccce5b80ac` |
 
-`$PYTHON_EXE scripts/compare_builds.py BUILD_A BUILD_B` compares two builds so, stage by stage,
-and names the first stage that differs. The layout repeats at one thread count: `JOBS` is part of
-every stage's stamp, and other counts were not tried. It repeated in folders of different names
-on this machine; another machine of the project's kind was not tried at this commit.
+### Releases 1.0.2 and 1.1.1
 
-The ECO starts from whatever `build/flow/6_final.odb` the build holds. Its first stage,
-`7_1_connect`, logs the sha256 of that database and names the release whose final database it is,
-from `eco/released_bases.txt` (release 1.0.1's and 1.0.2's), or says that it is none and that the
-ECO is then metal-only against that database only. `make signoff` repeats the line at the end of
-its summary; a database that is not released does not fail the build, since a rebuild can still
-sign off. In G9 the line read:
-
-    ECO start database build/flow/6_final.odb sha256 9a38ccdc177f9692922dc501f86d3e638f4ea198a2ae08c3782ff962c7b942aa: the released base of release 1.0.2 (first built in run D1 at commit beeaf49)
+Release 1.0.2 is release 1.0.1 with a flow that repeats: the placement stage leaves out
+`optimize_mirroring`, which gave one of three results from one input, the GDS writers stamp no
+time and insert the fill in a fixed order, the synthesized netlists name their sources relative
+to the checkout, and the ECO routes its touched nets in name order
+([runs/d1_repeat.rst](runs/d1_repeat.rst)). Release 1.1.1 is release 1.1's change on release
+1.0.2's database. Both are run G9 at commit 9450b9a.
 
 ### Release 1.1 and release 1.0.1
 
@@ -169,7 +197,7 @@ first stage names it as release 1.0.1's base.
 | `tests/cases/` | generated bench cases (ring programs, DUT faults, expected vectors and read-back) |
 | `flow/` | ORFS synthesis settings, the SDC for all four modes, our OpenROAD stages, the GDS scripts |
 | `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, scan-enable paths, hold buffers, filled rows), the static-pin report, and the stage-by-stage comparison of two builds |
-| `eco/` | releases 1.1 and 1.1.1: the patch of RTL, cases and bench, the ECO's stages, its net finder, the record of released bases and the check of its start database, touched-path report, layer comparison and picture |
+| `eco/` | releases 1.1, 1.1.1 and 1.1.2: the patch of RTL, cases and bench, the ECO's stages, its net finder, the record of released bases and the check of its start database, touched-path report, layer comparison and picture |
 | `signoff/` | sign-off configurations of the released chip and of release 1.1, their mode-11 equivalence configurations, the specification's locked limits |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs, run records, layout picture |
@@ -189,9 +217,9 @@ PDK in `$PDK_ROOT`. `build/` holds every result and can be removed at any time.
 | `make place` | synthesis and our stages to `build/flow/3_4_place.odb`, with timing reports |
 | `make final` | clock trees, repair per mode and corner, global and detailed routing, antenna rounds, `build/flow/6_final.odb` |
 | `make gds` | the final GDS with seal ring and fill |
-| `make signoff` | builds the released chip and its ECO to their GDS, then runs `make signoff-chip` and `make signoff-eco` side by side, each into its own log under `build/signoff_logs`, shows their verdicts and says whether the ECO started from a released base; it exits non-zero while any part fails (run G9: 104 minutes) |
-| `make signoff-chip` | everything from a clean checkout to the released chip's GDS, its full sign-off run, a second run for power and IR with the shift workload, and the own checks (run G9: SIGNOFF PASS, every own check PASS) |
-| `make signoff-eco` | the release 1.1.1 ECO from `build/flow/6_final.odb` to its GDS, `signoff/ovada_eco.toml` with both workloads, and every own check on the ECO's database and netlist |
+| `make signoff` | builds the released chip and its ECO to their GDS, then runs `make signoff-chip` and `make signoff-eco` side by side, each into its own log under `build/signoff_logs`, shows their verdicts and says whether the ECO started from a released base; it exits non-zero while any part fails (run G12: 93 minutes) |
+| `make signoff-chip` | everything from a clean checkout to the released chip's GDS, its full sign-off run, a second run for power and IR with the shift workload, and the own checks (run G12: SIGNOFF PASS, every own check PASS) |
+| `make signoff-eco` | the release 1.1.2 ECO from `build/flow/6_final.odb` to its GDS, `signoff/ovada_eco.toml` with both workloads, and every own check on the ECO's database and netlist |
 | `make own-checks` | the project's own checks on the final netlist and database |
 | `make scan-enable-check` | the paths from `scan_en` in capture on the final database with sign-off's parasitics, at the slow and fast corners, by kind of endpoint, with the hold cells on them |
 | `make scan-enable-cts` | the same at the clock tree on the placement estimate, with the 0.45 ns hold margin for the tree to the SCE pins |
@@ -199,7 +227,7 @@ PDK in `$PDK_ROOT`. `build/` holds every result and can be removed at any time.
 | `make static-pins` | the worst setup and hold from each static pin in every mode at the slow and fast corners, and with `test_mode` freed in func and capture |
 | `make handoff` | after `make signoff`: `make handoff-chip`, then `make handoff-eco` |
 | `make handoff-chip` | GDS, netlists, LEF, Liberty at the slow and fast corners, SPEF at the slow, typical and fast corners, the SDC of each mode, per-mode hold reports and per-mode IR reports with drop maps, into `build/handoff` |
-| `make handoff-eco` | the same views and reports of release 1.1.1, into `build/eco/handoff` |
+| `make handoff-eco` | the same views and reports of release 1.1.2, into `build/eco/handoff` |
 | `$PYTHON_EXE scripts/compare_builds.py A B` | compares two build folders stage by stage (sha256, and GDS by content where the bytes differ), names the first stage that differs and prints the final hashes |
 | `make eco-paths` | after both sign-offs: slack through the gates of the ECO and from the static inputs into the compare stage, before and after, in every mode at the slow and fast corners, into `build/eco/touched_paths.rpt` |
 | `make records RUN=name` | after `make signoff`: the ten worst setup paths in func and capture into `runs/name_setup_paths.txt`, and the placement picture by unit, `runs/placement.png` |
