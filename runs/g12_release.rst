@@ -537,6 +537,10 @@ picture by unit; ``make picture JOBS=8`` drew ``layout.png`` and ``make eco-pict
 ``layout_eco.png`` (34 s for the three). ``signoff.csv`` is the one that ``make signoff`` recorded
 in the clone.
 
+CI: ``bash .ci/run`` in a fresh clone of 8c15ad0, the commit that added this record, with an
+empty ``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set, gave ``ci: 6
+passed, 0 failed`` in 671 s; ``lock`` passed in its three sign-off runs.
+
 Second clean builds: runs D5, D6 and D7
 ---------------------------------------
 
