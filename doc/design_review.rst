@@ -115,11 +115,14 @@ synthesized and final netlists.
      - ``test=workload`` (a map read loaded right after the last vector)
      - G12
    * - R11
-     - A FIFO start offset of 3 lets the write side see eight words and flag a false overflow.
-       ``L`` = 0 reads the entry being written.
+     - A FIFO start offset of 1 or 3 leaves the read side only 10 to 20 ns of ``clk_rx`` phase
+       movement before an underflow or an overflow on one side. ``L`` = 0 reads the entry being
+       written.
      - low
-     - The start offset is 2 and ``L`` runs from 4 to ``DELAY_DEPTH`` - 1. Other values are
-       refused.
+     - The start offset is 2: the read side sees three words at its first read and flags an
+       error at zero or at six, so the phase may move by 20 to 30 ns either way (plan, Receive
+       FIFO), and the FIFO holds at most seven words before an overflow is flagged. ``L`` runs
+       from 4 to ``DELAY_DEPTH`` - 1. Other values are refused.
      - ``test=rx_loss``, ``test=ring``
      - G12
    * - R12

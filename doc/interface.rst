@@ -127,8 +127,8 @@ asserted at any time, in the middle of any transfer.
        value. The ring frame keeps running.
    * - ``rst_rx_n``
      - The FIFO as a whole (both sides), and receive valid.
-     - The pattern, which continues; compares and fail-map updates stop until ``LATENCY`` is
-       written again.
+     - The pattern, which continues, and ``STATUS.FIFO error``. Compares and fail-map updates
+       stop until ``LATENCY`` is written again.
    * - ``rst_ring_n``
      - The frame (``ring_sdo`` is 0), the pending request and its stored status, and both
        handshake toggles. The first ``ring_load`` after the reset returns status *no request*.
@@ -161,7 +161,7 @@ A frame is 50 bits. Requests and responses use the same bit positions.
      - ``status``: 00 no request, 01 done, 10 refused, 11 overrun
    * - 47:32
      - Word address
-     - Word address of the request answered
+     - Word address of the request answered, 0 for no request
    * - 31:0
      - Write data (ignored for a read)
      - Read data; 0 for a write, a refused request or no request
@@ -519,7 +519,9 @@ of either side, the core side starts reading two core cycles after it first sees
 write pointer that differs from its read pointer, sets ``STATUS.receive started``, and then reads
 one word every core cycle. If it finds the FIFO empty (underflow), or finds six or more words
 after synchronization (overflow), it sets ``STATUS.FIFO error``, clears receive valid, and
-restarts the FIFO as after a reset.
+restarts the FIFO as after a reset. While ``clk_rx`` runs, ``STATUS.receive started`` rises
+within 20 core cycles after a reset ends or after a FIFO error. After the FIFO has started, the
+phase of ``clk_rx`` may move by up to 20 ns either way.
 
 Each vector that leaves the output registers is written into a delay line of ``DELAY_DEPTH``
 entries together with its expected data, the compare mask, its physical address and its compare
@@ -564,13 +566,13 @@ address ``A`` in the window, with ``w = A[16:0]``:
 - The update is a *new fail* if that bit was clear before it.
 - Row counter ``r = A[19:10]`` (ring address 0x2000 + ``r``): bits 15:0 count new fails,
   saturating at 65535; bit 16 is the must-repair flag, set when the count after an increment is
-  above ``ROW_THRESH``, and it stays set. Bits 31:17 are 0.
+  above ``ROW_THRESH``, and it stays set. A ring write stores all 32 bits, and an update writes
+  bits 31:17 as 0.
 - Column counter ``c = A[9:0]``: word ``c[9:1]`` (ring address 0x2400 + ``c[9:1]``), half ``c[0]``
   (half 0 is bits 15:0, half 1 bits 31:16). In each half, bits 14:0 count new fails, saturating
   at 32767, and bit 15 is the must-repair flag, set when the count after an increment is above
   ``COL_THRESH``.
-- A saturated count stays at its maximum, and the flag rule applies to that value. An update
-  writes the unused bits of a counter word as 0.
+- A saturated count stays at its maximum, and the flag rule applies to that value.
 
 Updates complete in the order of their vectors, one per core cycle. Two updates to the same
 bitmap word, row counter or column word, in any cycles, have the same outcome as if the first
@@ -583,9 +585,10 @@ From release 1.1 every update comes from a compare made while ``STATUS.running``
 Memory self-test
 ----------------
 
-In self-test mode a start runs March C- on all ten SRAMs through their self-test ports, with
-every other function idle. The elements, with 0 the all-zeros word and 1 the all-ones word, are
-up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), one operation per core cycle.
+In self-test mode a start runs March C- on all ten SRAMs through their self-test ports, while
+the pattern and the fail map stay idle. The elements, with 0 the all-zeros word and 1 the
+all-ones word, are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), one
+operation per core cycle.
 Each memory is addressed only below its own depth. The march runs twice: in the first pass the
 two-port memories are written on port A and read on port B, in the second the other way round.
 The single-port memories run the same march in both passes.
@@ -593,9 +596,11 @@ The single-port memories run the same march in both passes.
 A read that differs from the expected word sets the memory's sticky bit in ``BIST_RESULT``:
 bit 0 descriptor table, 1 X scramble table, 2 Y scramble table, 3 topology table, 4 to 7
 bitmap 0 to 3, 8 row counters, 9 column counters. ``STATUS.self-test done`` is set at the end,
-``STATUS.self-test fail`` is the OR of ``BIST_RESULT``, and ``fail_flag`` follows it in self-test
-mode. The self-test takes 2 x 10 x 1024 core cycles and a few more. It leaves the memories'
-contents undefined. Ring accesses to memories are refused in self-test mode.
+and ``STATUS.running`` falls ``L`` + 12 cycles later. ``STATUS.self-test fail`` is the OR of
+``BIST_RESULT``, and ``fail_flag`` follows it in self-test mode. The self-test takes
+2 x 10 x 1024 core cycles and a few more. It leaves the memories' contents undefined. Ring
+accesses to memories are refused in self-test mode. The receive FIFO and ``STATUS`` bits 2 to 4
+work as in functional mode, and nothing is compared.
 
 SRAM models
 ~~~~~~~~~~~
@@ -732,8 +737,9 @@ Concurrent requests
 This section lists every place where two requests can meet on one register, memory word or
 crossing, with the outcome, or with the rule that keeps them apart. Cycle numbers count core
 cycles. Cycle ``d`` is the cycle in which a ring request reaches the register file, which is
-two or three core cycles after the ``ring_load`` edge reaches the core. Cycle ``V`` is the last
-cycle in which a vector of a pattern is on the pins.
+two or three core cycles after the first ``clk_core`` edge that follows the ``ring_clk`` edge
+with ``ring_load`` high. Cycle ``V`` is the last cycle in which a vector of a pattern is on the
+pins.
 
 Ring access while a pattern runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -766,9 +772,9 @@ the pattern sees exactly the values of its start. The same rules hold during a s
 also counts as running. *Stop* does not end a self-test.
 
 The ring carries one request at a time. A start decoded in cycle ``d`` sets ``STATUS.running``
-from cycle ``d`` + 2, and the next request reaches the core at least one ring cycle and two
-core cycles after the answer, so no request falls between a start and the rise of
-``STATUS.running``.
+from cycle ``d`` + 2, and its first vector is on the pins in cycle ``d`` + 13. The next request
+reaches the core at least one ring cycle and two core cycles after the answer, so no request
+falls between a start and the rise of ``STATUS.running``.
 
 ``STATUS.running`` falls in cycle ``V`` + ``L`` + 13. The last fail-map write of the pattern lands
 at the end of cycle ``V`` + ``L`` + 5, so a memory access accepted in the first cycle without

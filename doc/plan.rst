@@ -421,10 +421,11 @@ data, have no reset at all. The SRAM enables (``MEN``, ``WEN``, ``REN``) are res
 in flight either completes or is not issued. The interface specification (Resets) states that
 outcome for the word in flight.
 
-In scan mode each domain's reset comes from its pin through a multiplexer after the
-synchronizer, and the synchronizers and the phase counter are kept off the chains. A shift can
-therefore never reset a domain, and automatic test pattern generation controls the resets
-directly in capture.
+In scan mode each domain's reset follows its pin through a multiplexer after the synchronizer,
+and the synchronizers and the phase counter are kept off the chains, so no shifted value can
+reset a domain. The tester holds every reset pin high through shift and capture (interface
+specification, Scan), and the capture and shift constraints hold all three at 1. Scan patterns
+therefore do not exercise the registers' reset terms.
 
 A crossing between two domains is cleared as a whole when either side's reset asserts. The receive
 FIFO does it with a clear handshake: the core side holds a clear request until the receive side
@@ -471,48 +472,35 @@ Three kinds of signal cross between domains, and nothing else does.
 Receive FIFO
 ~~~~~~~~~~~~
 
-The receive FIFO holds eight 16-bit words in flip-flops. Its write and read pointers are four
-bits (three address bits and a wrap bit), Gray-coded and passed through two-stage synchronizers
-in both directions. The write side writes on every ``clk_rx`` edge. After a reset of either
-side the read side starts two core cycles after it first sees a synchronized write pointer that
-differs from its read pointer, and then reads on every core cycle.
+The receive FIFO holds eight 16-bit words in flip-flops. The write side writes one word on every
+``clk_rx`` edge into the entry that its write pointer names, and never checks for a full FIFO.
+The write pointer is four bits (three address bits and a wrap bit), Gray-coded and passed to the
+core side through two-stage synchronizers. The read pointer stays in the core domain, so only
+the write pointer and the two clear signals cross. After a reset of either side the read side
+starts two core cycles after it first sees a synchronized write pointer that differs from its
+read pointer, and then reads on every core cycle.
 
-The start offset of two sets the fill level. Working the pointers cycle by cycle, with each
-synchronizer taking two or three edges depending on the phase of ``clk_rx``:
+The read side judges the fill from its own pointer and the synchronized write pointer, which
+lags by the synchronizer. With the start offset of two it sees three words at its first read,
+while the FIFO holds four or five, depending on the phase of ``clk_rx``. Because ``clk_rx`` runs
+at the core frequency, only phase movement changes the level in operation, by one word for each
+10 ns. The read side flags underflow when it finds the FIFO empty and overflow when it sees six
+words or more, at which point the FIFO holds seven, so no unread word is overwritten before the
+error. That leaves three words either way. The first of them takes between 0 and 10 ns of
+movement, depending on the phase at the start, so the phase of ``clk_rx`` may move by 20 to
+30 ns either way before an error, 50 ns in all, and by 20 ns in every case. The interface
+specification (Receive path and latency) allows 20 ns. A start offset of one or three would
+leave only 10 to 20 ns on one side. A simulation of the FIFO alone, with the phase of ``clk_rx``
+moved by 1 ps a cycle from 40 start phases, gave errors after 20.1 to 29.9 ns of movement either
+way.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
+The latency from the start to the next reset is constant, but the start can fall one cycle either
+way, so the tester calibrates ``L`` after every reset (interface specification, Receive path and
+latency).
 
-   * - Start offset
-     - Words held after each read
-     - Seen by the read side
-     - Seen by the write side
-   * - 1
-     - 2 to 3
-     - 1
-     - 4 to 6
-   * - 2
-     - 3 to 4
-     - 2
-     - 5 to 7
-   * - 3
-     - 4 to 5
-     - 3
-     - 6 to 8
-
-With an offset of two the read side sees two words and the write side, whose copy of the read
-pointer lags, sees at most seven of eight, so a full FIFO is never reported falsely. An offset of
-three can show eight and flag a false overflow. Because ``clk_rx`` runs at the core frequency,
-only phase wander moves the level in operation. The read side flags underflow when it finds the
-FIFO empty and overflow when it sees six words or more, which allows two words of drift down
-and four up. The latency from the start to the next reset is constant, but the start can fall
-one cycle either way, so the tester calibrates ``L`` after every reset (interface
-specification, Receive path and latency).
-
-The Gray-coded pointer buses are constrained with a data-path-only maximum delay of one
-destination clock period, so that their bits reach the first synchronizer stage within one
-sampling period of each other.
+Every path from ``clk_rx`` to ``clk_core`` and back is bounded by one core period with the
+clocks' latency ignored, so that the write pointer's bits reach the first synchronizer stage
+within one sampling period of each other.
 
 Ring handshake
 ~~~~~~~~~~~~~~
