@@ -1,10 +1,11 @@
-# Release 1.1 ECO on the released chip's final database, included by the top Makefile
-# The released RTL, bench and flow stay as they are. The patch is applied to a copy under
-# build/eco/src, which is synthesized for the equivalence proof and simulated by the ECO's sign-off.
+# Release 1.2 ECO on the released chip's final database, included by the top Makefile
+# The released RTL, bench and flow stay as they are. Release 1.1's patch and then release 1.2's are
+# applied to a copy under build/eco/src, which is synthesized for the equivalence proof and
+# simulated by the ECO's sign-off.
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCH := eco/release_1_1.patch
+ECO_PATCHES := eco/release_1_1.patch eco/release_1_2.patch
 ECO_COPIED := rtl tb model tests design.json
 ECO_ORFS := $(abspath $(ECO)/orfs)
 ECO_ENV := FLOW_DIR=$(abspath flow) RESULTS=$(abspath $(ECO))
@@ -23,22 +24,25 @@ $(ECO)/$(1).hash: $(2) FORCE
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-$(eval $(call eco_stamp,source,$(ECO_PATCH) eco/relocate.py $(ECO_RELEASED_FILES)))
+$(eval $(call eco_stamp,source,$(ECO_PATCHES) eco/relocate.py $(ECO_RELEASED_FILES)))
 $(eval $(call eco_stamp,synth,$(ECO)/source.hash eco/config.mk flow/config.mk))
 $(eval $(call eco_stamp,nets,$(FLOW_BUILD)/6_final.v eco/find_nets.py))
 $(eval $(call eco_stamp,connect,$(FLOW_BUILD)/6_final.odb $(ECO)/nets.tcl $(STAGE_COMMON) eco/connect.tcl \
     eco/start_base.py eco/released_bases.txt))
-$(eval $(call eco_stamp,antenna,$(ECO)/7_1_connect.odb $(STAGE_COMMON) eco/antenna.tcl))
-$(eval $(call eco_stamp,final,$(ECO)/7_2_antenna.odb $(STAGE_COMMON) eco/final.tcl))
+$(eval $(call eco_stamp,fault,$(FLOW_BUILD)/6_final.v eco/find_fault.py eco/find_nets.py))
+$(eval $(call eco_stamp,fifo_error,$(ECO)/7_1_connect.odb $(ECO)/fault_nets.tcl $(STAGE_COMMON) eco/fifo_error.tcl))
+$(eval $(call eco_stamp,antenna,$(ECO)/7_2_fifo_error.odb $(STAGE_COMMON) eco/antenna.tcl))
+$(eval $(call eco_stamp,final,$(ECO)/7_3_antenna.odb $(STAGE_COMMON) eco/final.tcl))
 
 # Patched copy
 # Its design.json names the copy's files, so that sign-off runs the patched bench on the patched RTL.
-# Every case file of the copy must equal what the model writes for release 1.1.
+# Every case file of the copy must equal what the model writes for release 1.1, since release 1.2
+# changes no case.
 $(ECO_SRC)/design.json: $(ECO)/source.hash
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	for file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$file || exit 1; done
 	python3 eco/relocate.py $(ECO_SRC)/design.json $(ECO_SRC)
 	rm -rf $(ECO)/cases && mkdir -p $(ECO)/cases
 	python3 model/gen_cases.py --release 1.1 --output $(ECO)/cases > $(ECO)/cases.log
@@ -71,12 +75,24 @@ $(ECO)/7_1_connect.odb: $(ECO)/connect.hash
 	$(ECO_ENV) START_ODB=$(abspath $(FLOW_BUILD)/6_final.odb) ECO_NETS=$(abspath $(ECO)/nets.tcl) STAGE_OUTPUT=7_1_connect \
 	    $(OPENROAD_RUN) eco/connect.tcl >> $(ECO)/logs/7_1_connect.log 2>&1 || { tail -30 $(ECO)/logs/7_1_connect.log; exit 1; }
 
-$(ECO)/7_2_antenna.odb: $(ECO)/antenna.hash
-	$(ECO_ENV) STAGE_INPUT=7_1_connect STAGE_OUTPUT=7_2_antenna $(OPENROAD_RUN) eco/antenna.tcl \
-	    > $(ECO)/logs/7_2_antenna.log 2>&1 || { tail -30 $(ECO)/logs/7_2_antenna.log; exit 1; }
+# Release 1.2: the clear of the FIFO error gated by the FIFO's fault, through a spare mux
+$(ECO)/fault_nets.tcl: $(ECO)/fault.hash
+	@mkdir -p $(ECO)/logs
+	python3 eco/find_fault.py $(FLOW_BUILD)/6_final.v \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@ | tee $(ECO)/logs/fault_nets.log
+
+$(ECO)/7_2_fifo_error.odb: $(ECO)/fifo_error.hash
+	$(ECO_ENV) FAULT_NETS=$(abspath $(ECO)/fault_nets.tcl) STAGE_INPUT=7_1_connect STAGE_OUTPUT=7_2_fifo_error \
+	    $(OPENROAD_RUN) eco/fifo_error.tcl > $(ECO)/logs/7_2_fifo_error.log 2>&1 \
+	    || { tail -30 $(ECO)/logs/7_2_fifo_error.log; exit 1; }
+
+$(ECO)/7_3_antenna.odb: $(ECO)/antenna.hash
+	$(ECO_ENV) STAGE_INPUT=7_2_fifo_error STAGE_OUTPUT=7_3_antenna $(OPENROAD_RUN) eco/antenna.tcl \
+	    > $(ECO)/logs/7_3_antenna.log 2>&1 || { tail -30 $(ECO)/logs/7_3_antenna.log; exit 1; }
 
 $(ECO)/7_final.odb: $(ECO)/final.hash
-	$(ECO_ENV) $(OPENROAD_RUN) eco/final.tcl > $(ECO)/logs/7_final.log 2>&1 || { tail -30 $(ECO)/logs/7_final.log; exit 1; }
+	$(ECO_ENV) STAGE_INPUT=7_3_antenna $(OPENROAD_RUN) eco/final.tcl > $(ECO)/logs/7_final.log 2>&1 \
+	    || { tail -30 $(ECO)/logs/7_final.log; exit 1; }
 
 $(ECO)/7_final.v $(ECO)/7_final.def: $(ECO)/7_final.odb ;
 
@@ -114,27 +130,29 @@ handoff-eco:
 	$(MAKE) handoff-chip HANDOFF=$(ECO)/handoff HANDOFF_ODB=$(ECO)/7_final.odb HANDOFF_GDS=$(ECO)/7_final.gds \
 	    HANDOFF_NETLIST=$(ECO)/7_final.v HANDOFF_DEF=$(ECO)/7_final.def SIGNOFF_OUT=$(ECO_SIGNOFF) SHIFT_OUT=$(ECO_SHIFT)
 
-# Slack through the new gates, and from the static inputs into the compare stage, before and after
-# the ECO, in every mode and the flow's own mode at the slow and fast corners, with each database's
+# Slack through the new gates of releases 1.1 and 1.2, and from the static inputs into the compare
+# stage, before and after the ECO, in every mode and the flow's own mode at the slow and fast corners, with each database's
 # sign-off parasitics. One session for each mode and corner, four at a time.
 ECO_PATH_MODES := func mbist shift capture free
 ECO_PATH_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 .PHONY: eco-paths
-eco-paths: $(ECO)/nets.tcl
+eco-paths: $(ECO)/nets.tcl $(ECO)/fault_nets.tcl
 	@mkdir -p $(ECO)/paths
 	for state in before after; do for mode in $(ECO_PATH_MODES); do for corner in $(ECO_PATH_CORNERS); do \
 	    echo $$state $$mode $${corner%%:*} $${corner##*:}; done; done; done | \
 	xargs -P 4 -L 1 sh -c 'if [ $$0 = before ]; then odb=$(FLOW_BUILD)/6_final.odb; out=$(SIGNOFF_OUT); \
 	    else odb=$(ECO)/7_final.odb; out=$(ECO_SIGNOFF); fi; \
 	    FLOW_DIR=$(abspath flow) ODB=$$odb SPEF=$$out/parasitics/$$3.spef MODE=$$1 CORNER=$$2 \
-	    NETS=$(ECO)/nets.tcl openroad -exit -no_splash -threads 1 eco/touched_paths.tcl \
+	    NETS=$(ECO)/nets.tcl FAULT_NETS=$(ECO)/fault_nets.tcl openroad -exit -no_splash -threads 1 eco/touched_paths.tcl \
 	    > $(ECO)/paths/$$0_$$1_$$2.log 2>&1 || { tail -5 $(ECO)/paths/$$0_$$1_$$2.log; exit 255; }'
 	for state in before after; do echo "$$state"; for mode in $(ECO_PATH_MODES); do for corner in slow fast; do \
 	    grep -A20 "^mode " $(ECO)/paths/$${state}_$${mode}_$$corner.log | grep -v "^mode " \
 	    | grep -v "^\[\|^Error" ; done; done; done | tee $(ECO)/touched_paths.rpt
 
-# Picture of the touched nets for runs/
+# Pictures of each change's touched nets for runs/
 .PHONY: eco-picture
-eco-picture: $(ECO)/7_final.def $(ECO)/nets.tcl
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) eco/picture.py $(ECO)/7_final.def $(ECO)/nets.tcl runs/layout_eco.png \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+eco-picture: $(ECO)/7_final.def $(ECO)/nets.tcl $(ECO)/fault_nets.tcl
+	for change in 1.1:layout_eco 1.2:layout_eco_fifo; do \
+	    QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) eco/picture.py $(ECO)/7_final.def $(ECO)/nets.tcl \
+	    $(ECO)/fault_nets.tcl $${change%%:*} runs/$${change##*:}.png \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef || exit 1; done

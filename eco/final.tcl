@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 read_views
-read_db $::env(RESULTS)/7_2_antenna.odb
+read_db $::env(RESULTS)/$::env(STAGE_INPUT).odb
 check_rows_filled
 
 write_db $::env(RESULTS)/7_final.odb

@@ -1,5 +1,6 @@
-# Picture of the ECO's touched nets over the cells around them, from the final DEF
-# Usage: picture.py FINAL.def NETS.tcl PICTURE.png LEF...
+# Picture of one change's touched nets over the cells around them, from the ECO's final DEF
+# Usage: picture.py FINAL.def NETS.tcl FAULT_NETS.tcl CHANGE PICTURE.png LEF...
+# CHANGE is 1.1 (compares only while running) or 1.2 (the FIFO error's clear).
 
 import re
 import sys
@@ -7,17 +8,34 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-def_path, nets_path, picture = sys.argv[1:4]
-lef_paths = sys.argv[4:]
+def_path, nets_path, fault_path, change, picture = sys.argv[1:6]
+lef_paths = sys.argv[6:]
+text = open(def_path).read()
 
 # Nets of the change
 found = dict(re.findall(r"^set (\w+) \{(\S+)\}", open(nets_path).read(), re.M))
-touched = [
-    (found["compare_net"], "compare net, from the spare NAND2", 0xff3030),
-    (found["tap_net"], "copy of running, into the NAND2", 0x30ff30),
-    ("eco_failing_n", "compare gate into the spare inverter", 0x40a0ff),
-    ("eco_failing", "spare inverter into the NAND2", 0xffff00),
-]
+found.update(re.findall(r"^set (\w+) \{(\S+)\}", open(fault_path).read(), re.M))
+if change == "1.1":
+    touched = [
+        (found["compare_net"], "compare net, from the spare NAND2", 0xff3030),
+        (found["tap_net"], "copy of running, into the NAND2", 0x30ff30),
+        ("eco_failing_n", "compare gate into the spare inverter", 0x40a0ff),
+        ("eco_failing", "spare inverter into the NAND2", 0xffff00),
+    ]
+elif change == "1.2":
+    mux = re.search(r"^\s*-\s+eco_error_clear\b[^;]*?\(\s*(spare_\d+_mux)\s+X\s*\)", text, re.M)
+    if mux is None:
+        sys.exit("Error: eco_error_clear has no spare mux as driver")
+    select = re.search(r"^\s*-\s+(\S+)[^;]*?\(\s*%s\s+S\s*\)" % mux.group(1), text, re.M)
+    if select is None:
+        sys.exit("Error: no net on the select of " + mux.group(1))
+    touched = [
+        (found["clear_net"], "clear into the spare mux", 0xff3030),
+        (select.group(1), "FIFO fault or its complement, into the mux select", 0x30ff30),
+        ("eco_error_clear", "spare mux into the clear register", 0xffff00),
+    ]
+else:
+    sys.exit("Error: change %s is neither 1.1 nor 1.2" % change)
 
 # Cell sizes
 sizes = {}
@@ -26,7 +44,6 @@ for path in lef_paths:
                                           re.M | re.S):
         sizes[name] = (float(width), float(height))
 
-text = open(def_path).read()
 units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
 
 # Routed segments of each touched net

@@ -1,6 +1,7 @@
-# Slack through the gates of the release 1.1 change, in one mode at one corner
+# Slack through the gates of the release 1.1 and 1.2 changes, in one mode at one corner
 # ODB is the released or the ECO's final database, SPEF the sign-off's parasitics of that database,
-# and NETS the nets that eco/find_nets.py found in the released netlist.
+# and NETS and FAULT_NETS the nets that eco/find_nets.py and eco/find_fault.py found in the
+# released netlist.
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set timing_mode $::env(MODE)
@@ -8,6 +9,7 @@ set corner $::env(CORNER)
 set spef $::env(SPEF)
 load_stage $::env(ODB) $corner
 source $::env(NETS)
+source $::env(FAULT_NETS)
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -39,6 +41,16 @@ set points [list compare_gate [driver_pin $compare_net] running_copy [driver_pin
 if {[$block findNet eco_failing_n] ne "NULL"} {
     set points [list compare_gate [driver_pin eco_failing_n] running_copy [driver_pin $tap_net] \
         spare_inverter [driver_pin eco_failing] spare_nand2 [driver_pin $compare_net]]
+}
+
+# Pins of the release 1.2 change: the clear's gate, the fault and its complements, and the spare
+# mux where it exists
+lappend points clear_gate [driver_pin $clear_net]
+foreach net [concat $fault_nets $complement_nets] {
+    lappend points fault_copy [driver_pin $net]
+}
+if {[$block findNet eco_error_clear] ne "NULL"} {
+    lappend points spare_mux [driver_pin eco_error_clear]
 }
 
 proc worst {kind args} {

@@ -1,5 +1,6 @@
-# Ovada-ALPG chip, release 1.1: the released chip after the metal-only ECO that enables a compare
-# only while a pattern runs.
+# Ovada-ALPG chip, release 1.2: the released chip after the metal-only ECO that enables a compare
+# only while a pattern runs (release 1.1) and keeps a FIFO error raised in the decode cycle of a
+# write of 1 to STATUS bit 4.
 include = ["signoff/ovada_eco.limits.toml", "signoff/ovada_common.toml"]
 design = "build/eco/src/design.json"
 patience = 4
@@ -25,7 +26,7 @@ gds = "build/eco/7_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 is a metal-only change of the released chip: two spare gates are connected and their nets routed"
+reason = "release 1.2 is a metal-only change of the released chip: three spare gates are connected and their nets routed"
 
 # The ECO's own targets: no cell added, removed, moved or resized
 [[goal]]
