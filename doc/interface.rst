@@ -855,7 +855,10 @@ Receive FIFO and receive valid
      - ``STATUS.FIFO error`` is set, receive valid and ``STATUS.receive started`` are cleared,
        and the FIFO restarts from empty.
    * - A FIFO error in the cycle of a write of 1 to ``STATUS`` bit 4
-     - The error stays set.
+     - The write clears, at the end of cycle ``d`` + 1, only an error that a read of ``STATUS``
+       in cycle ``d`` shows. An error raised in cycle ``d`` or later stays set, also when
+       ``STATUS`` already showed one in cycle ``d``. Releases 1.0 and 1.1 clear an error raised
+       in cycle ``d`` at the end of cycle ``d`` + 1. Release 1.2 keeps it.
    * - A ``LATENCY`` write decoded in cycle ``d`` with a FIFO error or restart in cycle ``d`` or
        ``d`` + 1
      - The write is answered *done* and ``L`` takes the value, but receive valid stays 0.

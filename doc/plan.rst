@@ -1591,3 +1591,76 @@ times ``pat_data`` and the chain heads to the 40 ns cycle after capture (Capture
 is release 1.1's patch and ECO scripts on release 1.0.3's database. Release 1.0.3's database hash
 was recorded in ``eco/released_bases.txt`` from a clean build of an earlier commit (run D4) before
 the release run, so that release 1.1.2's own log names its base.
+
+Release 1.2
+-----------
+
+Release 1.2 makes a write of 1 to ``STATUS`` bit 4 clear only an error that it could have read
+(interface specification, Receive FIFO and receive valid). The register file registers its
+command pulses, so a clear decoded in cycle ``d`` reaches the FIFO at the end of cycle ``d`` + 1.
+The FIFO gives a fault priority over a clear in the same cycle only, so in releases 1.0 and 1.1
+an error raised in cycle ``d``, which a read of ``STATUS`` in that cycle still returns as 0, is set
+at the end of ``d`` and cleared one edge later by the write that did not see it. The tester then
+loses the only record that the FIFO failed, while receive valid has fallen and the next pattern
+runs without compares.
+
+The receive FIFO now gives its read-side fault to the register file, which registers the clear
+only when no fault is raised in the decode cycle: ``fifo_error_clear`` takes
+``register_write & (index == STATUS) & wdata[4] & !fault``. A fault in cycle ``d`` + 1 already
+wins in the FIFO, so an error raised in cycle ``d`` or later stays set, also when ``STATUS``
+already showed one in cycle ``d``. The other command pulses (*start*, *stop*, *clear map*, the
+``LATENCY`` write) and the ring's memory request are judged on conditions that rise only on a
+ring request, or, for the ``LATENCY`` write, have the outcome that the specification gives for a
+FIFO error in cycle ``d`` or ``d`` + 1, so none of them needs the same change (design review,
+Release 1.2 review).
+
+Release 1.2 is release 1.1's change and this one, as one ECO on release 1.0.3's database. The
+RTL and bench change is a second patch, ``eco/release_1_2.patch``, which make applies after
+release 1.1's to the copy under ``build/eco/src``. The bench run ``test=error_clear`` stops
+``clk_rx`` at a fixed phase of ``clk_core``, so that the error is raised in one known cycle ``e``,
+and loads a ``STATUS`` read and, in a second trial, a write of 0x10 at each of eleven offsets of
+the ``ring_load`` edge from the stop. The write must clear the bit exactly at the offsets where
+the read already saw it, and the sweep must hold ``e`` - 1 to ``e`` + 2. On release 1.1's RTL and
+on the released RTL it fails at the offset whose write is decoded in ``e``.
+
+The released netlist holds every signal that the change needs, and a spare mux makes it with
+metal alone. ``eco/find_fault.py`` finds the fault and its complements among the gates fed by the
+read side's registers, by simulating each gate's output over random register values and comparing
+it with the fault of the RTL, and it finds the D net of the clear register by name. The fault's
+own driver is a NOR2 beside the FIFO, about 1 mm from the register file, and on that wire its
+slew would reach 2.37 ns at the slow corner, against a limit of 2.51 ns. Repair has buffered the
+fault's complement toward the FIFO error's register, which stands beside the clear register, so
+the stage takes the copy of either polarity with a pin nearest to the mux:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Before
+     - After
+   * - D net of ``fifo_error_clear``
+     - NOR4 output into the register's D
+     - NOR4 output into the spare mux's A1
+   * - buffered complement of the fault
+     - ``buf_4`` output into the FIFO error's D logic
+     - the same, and the spare mux's select
+   * - ``eco_error_clear``
+     - (new)
+     - spare mux output into the register's D
+
+The mux's A0 stays on its tie-low net, so the register takes the clear while the complement is 1
+and 0 while a fault is raised. The stage ``7_2_fifo_error`` follows release 1.1's ``7_1_connect``
+and works the same way: it connects the spare, takes off the wires of the touched nets alone,
+routes them again by incremental global and detailed routing, and checks that the rows are still
+filled. The antenna, final and GDS stages then follow as for release 1.1.
+
+In run G13 the change took ``spare_20_mux``, 176.5 um from the clear register, and the buffered
+complement ``net12203``, whose nearest pin lies 192.3 um from the mux. The four touched nets
+gained 554.9 um of wire, and the detailed router moved one neighbouring net, so five nets changed
+against release 1.1.2 and 13 against release 1.0.3, on Metal1 to Metal5 and Via1 to Via4. The
+first stage gives exactly release 1.1.2's final database (same sha256), and the antenna stage
+found nothing to repair. With sign-off's parasitics at the slow corner, the paths through the
+spare mux keep 0.798 ns of setup (the clear's paths had 2.107 ns before) and those through the
+fault 5.560 ns (5.874 ns before); hold through the mux is 1.795 ns slow and 0.685 ns fast, and the
+worst slack of the chip is unchanged (``make eco-paths``, run G13). Sign-off's ``frozen`` check
+found no cell added, removed, moved or resized.

@@ -186,3 +186,14 @@ same survivor: the ring's ``new_request`` held at 1 in the request-data logic. T
 again did not pick the mutant that drops ``running`` from the new compare enable; the two mutants
 of its draw in an expression with ``running`` lie in the register file's start condition
 (``!running && !clearing``), and ``test=mbist`` caught both.
+
+Release 1.2
+-----------
+
+Run G13 signed off release 1.2 with the patched copy's RTL and bench, whose twelve runs include
+the new ``test=error_clear``. The ECO's draw caught 30 of 30 over all modules (2 more proved
+equivalent) and 19 of 20 in control logic (1 more equivalent), with the same survivor as every
+release before: the ring's ``new_request`` held at 1 in the request-data logic. Sign-off's mutant
+table names ``test=error_clear`` as the catching run of four of them. The draw did not pick the mutant that drops
+``!fifo_fault`` from the clear; that mutant is release 1.1's RTL, on which ``test=error_clear``
+fails (run record G13, Cause and fix). The released chip's draw in G13 gave the counts of G12.

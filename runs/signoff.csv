@@ -26,12 +26,12 @@ ovada_eco,core_area_um2,4.32698e+06
 ovada_eco,die_area_um2,7.87947e+06
 ovada_eco,excepted_endpoints,750
 ovada_eco,exceptions,14
-ovada_eco,hold_slack_ns,0.045994
+ovada_eco,hold_slack_ns,0.046012
 ovada_eco,max_delays_ns,45
 ovada_eco,multicycles,10
 ovada_eco,period_ns,10
 ovada_eco,power_mw,129.494
-ovada_eco,setup_slack_ns,0.128775
-ovada_eco,synth_cells,23770
+ovada_eco,setup_slack_ns,0.128779
+ovada_eco,synth_cells,23692
 ovada_eco,timed_endpoints,50778
-ovada_eco,wire_length_um,2.90535e+06
+ovada_eco,wire_length_um,2.9059e+06

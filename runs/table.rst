@@ -2,7 +2,7 @@ Runs
 ====
 
 Mutant runs are recorded in `Mutants <mutants.rst>`_. ``signoff.csv`` holds the main figures
-of run G12 (rows ``ovada``, release 1.0.3, and ``ovada_eco``, release 1.1.2), written by ``make signoff``
+of run G13 (rows ``ovada``, release 1.0.3, and ``ovada_eco``, release 1.2), written by ``make signoff``
 (``signoff run --record``), against which later runs are compared. The ECO runs route only the
 touched nets with an incremental global route, whose overflow is not reported.
 
@@ -436,3 +436,33 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - not run
      - 31,455 cells
      - `Releases 1.0.3 and 1.1.2 <g12_release.rst>`_
+   * - E2 (release 1.2, fault's NOR2 form)
+     - working tree before 1f46f6b
+     - ECO database; flow's own extraction only
+     - 0.16 / 0.16
+     - 
+     - 0.14 / 0.21 (slow only)
+     - 
+     - not run
+     - 31,455 cells
+     - `Releases 1.0.3 and 1.2 <g13_release.rst>`_
+   * - E3 (release 1.2)
+     - stage inputs of 1f46f6b
+     - ECO GDS, ECO sign-off and own checks, compared with G13
+     - 0.16 / 0.16
+     - 0.0 / 0.0
+     - 0.05 / 0.05
+     - 0
+     - 0
+     - 55.9%, 31,455 cells
+     - `Releases 1.0.3 and 1.2 <g13_release.rst>`_
+   * - G13 (releases 1.0.3 and 1.2)
+     - 1f46f6b
+     - GDS and ECO GDS, both sign-offs, own checks, hand-off, release
+     - 0.16 / 0.16
+     - 0.0 / 0.0
+     - 0.05 / 0.05
+     - 0
+     - 0
+     - 55.9%, 31,455 cells
+     - `Releases 1.0.3 and 1.2 <g13_release.rst>`_

@@ -5,32 +5,33 @@ cycle of its 100 MHz core clock it sends one test vector (20-bit address, 16-bit
 strobes and a forwarded clock) to the device under test, compares the data that comes back
 against what it expected, and records fails in a bitmap and in row and column fail counters for
 redundancy analysis. A serial register ring configures it. The chip is built flat with its pad
-ring: 89 pads, ten SRAMs, 31,455 standard cells in the routed chip of run G12, and
+ring: 89 pads, ten SRAMs, 31,455 standard cells in the routed chip of run G13, and
 staggered-clock full scan in four groups of four chains.
 
 ![Routed chip](runs/layout.png)
 
-The picture is the routed chip of run G12, release 1.0.3 (2.81 mm die): fail bitmaps on the south
+The picture is the routed chip of run G13, release 1.0.3 (2.81 mm die): fail bitmaps on the south
 edge east of the analog keep-out, counters above them, the descriptor and scramble tables in the
 top row, the topology table and the delay line in the east strip.
 
-**Status: signed off.** Releases 1.0.3 and 1.1.2 are run G12, built from a clean clone of commit
-302f06d: `make signoff JOBS=8` gave SIGNOFF PASS for the released chip and for its ECO in all four
-modes at three corners, every own check passed on both, `make handoff JOBS=8` passed, and both `--release` runs gave
-SIGNOFF PASS. A second clean clone of the same commit built both layouts with every file equal, byte for
-byte (hashes under Releases). Release 1.0.3 times `scan_en` in capture and ignores it outside
-scan mode; release 1.1.2 is release 1.0.3 after the metal-only functional ECO of release 1.1,
-which enables a compare only while a pattern runs. One mutant still survives the testbench of
-both releases (see Targets), within the mutant bars. The runs are in
-[runs/table.rst](runs/table.rst).
+**Status: signed off.** Releases 1.0.3 and 1.2 are run G13, built from a clean clone of commit
+1f46f6b: `make signoff JOBS=8` gave SIGNOFF PASS for the released chip and for its ECO in all four
+modes at three corners, every own check passed on both, `make handoff JOBS=8` passed, and both
+`--release` runs gave SIGNOFF PASS. A second build of the same stage inputs (run E3) gave every
+file equal, byte for byte (hashes under Releases). Release 1.0.3 times `scan_en` in capture and
+ignores it outside scan mode. Release 1.2 is release 1.0.3 after one metal-only ECO with two
+functional changes: release 1.1's, which enables a compare only while a pattern runs, and its own,
+which keeps a FIFO error raised in the decode cycle of a write of 1 to `STATUS` bit 4. Releases
+1.0.3 and 1.1.2 clear such an error. One mutant still survives the testbench of both releases
+(see Targets), within the mutant bars. The runs are in [runs/table.rst](runs/table.rst).
 
 ## RTL freeze
 
 The RTL was frozen at commit a28c08b. Since then it changed for reported reasons only: the ring's
 memory request is registered beside each memory (a 4.5 ns setup miss), every output comes straight
-from a register (output timing), and `pat_clk` runs through a core reset. Release 1.1 changes it
-only in its patch, applied to a copy. The outline is fixed from the frozen netlist after scan
-insertion: 471,604 um2 of standard cells and 1,803,688 um2 of macros fill 53.0% of the core less
+from a register (output timing), and `pat_clk` runs through a core reset. Releases 1.1 and 1.2
+change it only in their patches, applied to a copy. The outline is fixed from the frozen netlist
+after scan insertion: 471,604 um2 of standard cells and 1,803,688 um2 of macros fill 53.0% of the core less
 the 200 x 200 um keep-out.
 
 | Outline | Value |
@@ -42,11 +43,11 @@ the 200 x 200 um keep-out.
 
 ## Targets and results
 
-Figures of releases 1.0.3 and 1.1.2 come from run G12 (`make signoff JOBS=8` and `make handoff
-JOBS=8` at commit 302f06d). Timing is sign-off's, with extracted parasitics and 5% derates. The
+Figures of releases 1.0.3 and 1.2 come from run G13 (`make signoff JOBS=8` and `make handoff
+JOBS=8` at commit 1f46f6b). Timing is sign-off's, with extracted parasitics and 5% derates. The
 figures of earlier releases are in their run records.
 
-| Target | Limit | Release 1.0.3 (G12) | Release 1.1.2 (G12) |
+| Target | Limit | Release 1.0.3 (G13) | Release 1.2 (G13) |
 |---|---|---|---|
 | Throughput | 1 vector and 1 fail-map update per cycle | 1 and 1 (workload run, RTL and both netlists) | 1 and 1 (workload run, patched RTL and both netlists) |
 | Setup, slow corner, 0.3 ns uncertainty | 10 ns | func 0.162 ns, mbist 0.162 ns, shift 0.129 ns, capture 0.162 ns; typical and fast corners met | func 0.162 ns, mbist 0.162 ns, shift 0.129 ns, capture 0.162 ns |
@@ -64,18 +65,45 @@ figures of earlier releases are in their run records.
 | Scan shift | every chain of every group | flush passes through 16 chains of 322 to 349, checked against the integration notes, 15,716 shift edges and a capture (own check) | flush passes, the same 16 chains (own check) |
 | Four-state reset | no control output unknown | passes, 8 runs, netlist and RTL (own check) | the same (own check) |
 | Memory self-test on the final netlist | passes | passes with the bench's SRAM models (gatesim) and with the kit's SRAM models (own run) | passes with the bench's and with the kit's SRAM models |
-| Standard cells | about 30,000 | 23,776 synthesized (sign-off's count), 31,455 placed and routed, 319 of them spares | 23,770 synthesized from the patched RTL, 31,455 placed and routed; two spares now used |
+| Standard cells | about 30,000 | 23,776 synthesized (sign-off's count), 31,455 placed and routed, 319 of them spares | 23,692 synthesized from the patched RTL, 31,455 placed and routed; three spares now used |
 | Core utilization | 53% at RTL freeze | 53.0% frozen netlist; 55.4% placed (floorplan check), 55.9% routed (sign-off) | 55.9% routed, no cell added |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% (patched copy) |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; survivor: the ring's new_request held at 1 in the request-data logic, which no pin shows | 30 of 30, 19 of 20, the same survivor; `test=late_latency` kills the mutant that drops `running` (G8 record) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; survivor: the ring's new_request held at 1 in the request-data logic, which no pin shows | 30 of 30, 19 of 20, the same survivor; `test=late_latency` kills the mutant that drops `running` (G8 record); `test=error_clear` fails on the RTL without release 1.2's change |
 | Slew, capacitance | Liberty limits | met | met |
 | DRC | no marker | no marker | no marker |
 | LVS | clean | clean | clean |
 | Antennas | none | none (154 diodes) | none (154 diodes, none added) |
-| Metal-only change (release 1.1.2) | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 and their vias unchanged; 8 nets rerouted (6 touched, 2 neighbours) |
-| Exact rebuild | | a second clean clone gave the same database, DEF and GDS (run D7; D5 and D6 at cc69f6e) | the same, for the ECO's database, DEF and GDS (runs D7, D5 and D6) |
+| Metal-only change (release 1.2) | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 and their vias unchanged; 13 nets rerouted against release 1.0.3 (10 touched, 3 neighbours), 5 against release 1.1.2 |
+| Exact rebuild | | a second build gave the same database, DEF and GDS (run E3; D5, D6 and D7 at earlier commits) | the same, for the ECO's database, DEF and GDS (run E3) |
 
 ## Releases
+
+### Release 1.2
+
+Release 1.2 is release 1.0.3 after a metal-only ECO on its routed database with two functional
+changes (plan, Release 1.1 and Release 1.2). Release 1.1's change removes the one hazard that
+release 1.0 left to the tester: a compare acts only while `running` is 1, so a `LATENCY` write
+after a pattern affects the next pattern only. Release 1.2's own change makes a write of 1 to
+`STATUS` bit 4 clear only a FIFO error that a read in its decode cycle would return (interface
+specification, Receive FIFO and receive valid). In releases 1.0.3 and 1.1.2 the clear, registered
+one cycle after its decode, also cleared an error raised in its decode cycle, so the tester lost
+the only record that the FIFO had failed.
+
+The released RTL, testbench and flow stay as they are. Make applies `eco/release_1_1.patch` and
+then `eco/release_1_2.patch` to a copy under `build/eco/src`, which is synthesized for the
+equivalence proof and simulated by the ECO's sign-off, `signoff/ovada_eco.toml`. The bench run
+`test=error_clear` loads the clear at every cycle around a FIFO error pinned to a known cycle; it
+fails on release 1.1's RTL and on the released RTL at the write decoded in the error's cycle. The
+ECO's stages run on release 1.0.3's final database: `7_1_connect` is release 1.1's stage and gives
+exactly release 1.1.2's final database, `7_2_fifo_error` connects a spare mux that gates the clear
+with the FIFO's fault, and the antenna, final and GDS stages follow. The change uses three spare
+cells and reroutes 13 nets against release 1.0.3 (five against release 1.1.2), on Metal1 to
+Metal5 and Via1 to Via4. [runs/layout_eco.png](runs/layout_eco.png) and
+[runs/layout_eco_fifo.png](runs/layout_eco_fifo.png) show the touched nets of each change.
+
+Releases 1.0.3 and 1.2 are run G13 at commit 1f46f6b: in a fresh clone with an empty `build/`,
+`make signoff JOBS=8`, `make handoff JOBS=8`, and then both `--release` runs side by side, with
+nothing changed in between. The run record is [runs/g13_release.rst](runs/g13_release.rst).
 
 ### Release 1.0.3
 
@@ -92,56 +120,48 @@ the clocking logic, and an H-tree to the 5,363 SCE pins (plan, Scan enable). Cap
 is 40 ns (interface specification, Scan), to which capture times `pat_data` and the chain heads.
 [runs/s13_scan_enable.rst](runs/s13_scan_enable.rst) records the design and its trials.
 
-Releases 1.0.3 and 1.1.2 are run G12 at commit 302f06d: in a fresh clone with an empty
-`build/`, `make signoff JOBS=8`, `make handoff JOBS=8`, and then both `--release` runs side by
-side, with nothing changed in between. The run record is [runs/g12_release.rst](runs/g12_release.rst).
-It also records runs G10 and G11 at cc69f6e: G10's machine was shut down during its hand-off, and
-G11's hand-off stopped in the timing-model check, which asked `scan_en` for arcs in func, where it
-has no timed path; 302f06d changes that check alone.
+Release 1.0.3 was first released with release 1.1.2 in run G12 at commit 302f06d
+([runs/g12_release.rst](runs/g12_release.rst)); G13 rebuilt it with the same hashes.
 
 ### Release 1.1.2
 
-Release 1.1.2 is release 1.1's change on release 1.0.3's database: the same patch
-(`eco/release_1_1.patch`) and the same ECO stages. Release 1.1 removes the one hazard that
-release 1.0 left to the tester (interface specification, Receive FIFO and receive valid): a
-compare acts only while `running` is 1, so a `LATENCY` write after a pattern affects the next
-pattern only. It is a metal-only ECO on the released routed database (plan, Release 1.1). The
-released RTL, testbench and flow stay as they are; the patch is applied to a copy under
-`build/eco/src`, which is synthesized for the equivalence proof and simulated by the ECO's
-sign-off, `signoff/ovada_eco.toml`. [runs/layout_eco.png](runs/layout_eco.png) shows the touched
-nets.
+Release 1.1.2 is release 1.1's change alone on release 1.0.3's database, run G12 at commit
+302f06d. Release 1.2 replaces it. Every script and patch that built it is still in use in
+release 1.2's build, whose first ECO stage gives release 1.1.2's final database, so nothing of it
+stays out of the build. Make builds release 1.1.2 itself at any commit from 302f06d to 9bac7ab:
+check out such a commit, link or create an empty `build/`, and run `make signoff JOBS=8` then
+`make handoff JOBS=8`.
 
 ### Rebuilding the releases exactly
 
-A clean checkout of 302f06d rebuilds releases 1.0.3 and 1.1.2 exactly: `make signoff JOBS=8` then
+A clean checkout of 1f46f6b rebuilds releases 1.0.3 and 1.2 exactly: `make signoff JOBS=8` then
 `make handoff JOBS=8`, in a fresh clone with an empty `build/`. Later commits change no stage's
-input, only documents and records. Run G12 and a second fresh clone of the same commit, run D7
-(`make gds eco-gds eco-synth JOBS=8`), gave equal files at every stage, and so did runs G10, G11,
-D5 and D6 at cc69f6e, whose stage inputs are the same:
+input, only documents and records. Run G13 and run E3, the development build of release 1.2 from
+an empty `build/` in another folder of this machine, whose last stage inputs equal 1f46f6b's,
+gave equal files at all 44 stages that `scripts/compare_builds.py` compares:
 
-| File | sha256 (runs G12 and D7; G10, G11, D5 and D6) |
+| File | sha256 (runs G13 and E3) |
 |---|---|
 | `build/flow/6_final.odb` (release 1.0.3) | `68c65ecf2a54988b5fc55caedd71d35029c1701cbbd28074bb8d8dcd0d309c75` |
 | `build/flow/6_final.def` | `f2268cb8b3eeb293fe6ef01359be516fba1f2c0f1961f42292d98980da371c77` |
 | `build/flow/6_final.gds` | `0fd060dc526796790d5890d2bea3e8503435b236862ff6f8b3c4046c82804358` |
-| `build/eco/7_final.odb` (release 1.1.2) | `e57daa2f1b076308a20da622b62c43bc6bddf15485d2ad895f61bb072c5ba5eb` |
-| `build/eco/7_final.def` | `437721eaa12d126c1e73f4f8754de177c351731b21ed93cce14ac885236b3531` |
-| `build/eco/7_final.gds` | `6b0d06652f8194c399d23e312c7a45a76dfd899c73d1557266e7e17ab4bd3787` |
+| `build/eco/7_final.odb` (release 1.2) | `39fa4bf30f50e8814ec67f2ab31caff311efb59514de4d306d89c8e2f15caf6a` |
+| `build/eco/7_final.def` | `b47bd279fc83375910ce0485565f5738cad778a9cce12988efb2d9e605972deb` |
+| `build/eco/7_final.gds` | `36cea375dce838e9340958e01c072861aa0b00c38dc418a48b3ad44f2701e88e` |
 
-Runs S13 (the working tree before the last constraint change) and D4 (f58967f) gave the same
-`6_final.odb`.
+Release 1.0.3's three files have the hashes of runs G10, G11, G12, D5, D6 and D7 (two machines
+of the project's kind). Release 1.1.2's final database, which release 1.2's first ECO stage gives,
+is `e57daa2f1b076308a20da622b62c43bc6bddf15485d2ad895f61bb072c5ba5eb`, with DEF `437721ea…` and
+GDS `6b0d0665…` (runs G12 and D7).
 
 `$PYTHON_EXE scripts/compare_builds.py BUILD_A BUILD_B` compares two builds so, stage by stage,
 and names the first stage that differs. The layout repeats at one thread count: `JOBS` is part of
-every stage's stamp, and other counts were not tried. G10 and D5 ran on one machine of the
-project's kind, G11, G12, D6 and D7 on another, with equal files.
+every stage's stamp, and other counts were not tried.
 
 The ECO starts from whatever `build/flow/6_final.odb` the build holds. Its first stage,
 `7_1_connect`, logs the sha256 of that database and names the release whose final database it is,
 from `eco/released_bases.txt` (releases 1.0.1, 1.0.2 and 1.0.3), or says that it is none.
-Release 1.0.3's hash was recorded there from run D4, a fresh clone of the earlier commit f58967f
-built to `6_final.odb`, before the release run. `make signoff` repeats the line at the end of its
-summary. In G12 it read:
+`make signoff` repeats the line at the end of its summary. In G13 it read:
 
     ECO start database build/flow/6_final.odb sha256 68c65ecf2a54988b5fc55caedd71d35029c1701cbbd28074bb8d8dcd0d309c75: the released base of release 1.0.3 (first built in run D4 at commit f58967f)
 
@@ -197,8 +217,8 @@ first stage names it as release 1.0.1's base.
 | `tests/cases/` | generated bench cases (ring programs, DUT faults, expected vectors and read-back) |
 | `flow/` | ORFS synthesis settings, the SDC for all four modes, our OpenROAD stages, the GDS scripts |
 | `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, scan-enable paths, hold buffers, filled rows), the static-pin report, and the stage-by-stage comparison of two builds |
-| `eco/` | releases 1.1, 1.1.1 and 1.1.2: the patch of RTL, cases and bench, the ECO's stages, its net finder, the record of released bases and the check of its start database, touched-path report, layer comparison and picture |
-| `signoff/` | sign-off configurations of the released chip and of release 1.1, their mode-11 equivalence configurations, the specification's locked limits |
+| `eco/` | the ECO of release 1.2: the patches of releases 1.1 and 1.2 (RTL, cases and bench), the ECO's stages, their net finders, the record of released bases and the check of the start database, touched-path report, layer comparison and pictures |
+| `signoff/` | sign-off configurations of the released chip and of release 1.2, their mode-11 equivalence configurations, the specification's locked limits |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs, run records, layout picture |
 
@@ -213,13 +233,13 @@ PDK in `$PDK_ROOT`. `build/` holds every result and can be removed at any time.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: each step of `make ci JOBS=8` after checking the tools, with a summary of the steps that ran and failed |
-| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` for the released chip and for release 1.1 on the patched copy, the flow through placement, the floorplan and reset checks, and `signoff run --early` on the placed database |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` for the released chip and for release 1.2 on the patched copy, the flow through placement, the floorplan and reset checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis and our stages to `build/flow/3_4_place.odb`, with timing reports |
 | `make final` | clock trees, repair per mode and corner, global and detailed routing, antenna rounds, `build/flow/6_final.odb` |
 | `make gds` | the final GDS with seal ring and fill |
-| `make signoff` | builds the released chip and its ECO to their GDS, then runs `make signoff-chip` and `make signoff-eco` side by side, each into its own log under `build/signoff_logs`, shows their verdicts and says whether the ECO started from a released base; it exits non-zero while any part fails (run G12: 93 minutes) |
-| `make signoff-chip` | everything from a clean checkout to the released chip's GDS, its full sign-off run, a second run for power and IR with the shift workload, and the own checks (run G12: SIGNOFF PASS, every own check PASS) |
-| `make signoff-eco` | the release 1.1.2 ECO from `build/flow/6_final.odb` to its GDS, `signoff/ovada_eco.toml` with both workloads, and every own check on the ECO's database and netlist |
+| `make signoff` | builds the released chip and its ECO to their GDS, then runs `make signoff-chip` and `make signoff-eco` side by side, each into its own log under `build/signoff_logs`, shows their verdicts and says whether the ECO started from a released base; it exits non-zero while any part fails (run G13: 105 minutes) |
+| `make signoff-chip` | everything from a clean checkout to the released chip's GDS, its full sign-off run, a second run for power and IR with the shift workload, and the own checks (run G13: SIGNOFF PASS, every own check PASS) |
+| `make signoff-eco` | the release 1.2 ECO from `build/flow/6_final.odb` to its GDS, `signoff/ovada_eco.toml` with both workloads, and every own check on the ECO's database and netlist |
 | `make own-checks` | the project's own checks on the final netlist and database |
 | `make scan-enable-check` | the paths from `scan_en` in capture on the final database with sign-off's parasitics, at the slow and fast corners, by kind of endpoint, with the hold cells on them |
 | `make scan-enable-cts` | the same at the clock tree on the placement estimate, with the 0.45 ns hold margin for the tree to the SCE pins |
@@ -227,15 +247,15 @@ PDK in `$PDK_ROOT`. `build/` holds every result and can be removed at any time.
 | `make static-pins` | the worst setup and hold from each static pin in every mode at the slow and fast corners, and with `test_mode` freed in func and capture |
 | `make handoff` | after `make signoff`: `make handoff-chip`, then `make handoff-eco` |
 | `make handoff-chip` | GDS, netlists, LEF, Liberty at the slow and fast corners, SPEF at the slow, typical and fast corners, the SDC of each mode, per-mode hold reports and per-mode IR reports with drop maps, into `build/handoff` |
-| `make handoff-eco` | the same views and reports of release 1.1.2, into `build/eco/handoff` |
+| `make handoff-eco` | the same views and reports of release 1.2, into `build/eco/handoff` |
 | `$PYTHON_EXE scripts/compare_builds.py A B` | compares two build folders stage by stage (sha256, and GDS by content where the bytes differ), names the first stage that differs and prints the final hashes |
 | `make eco-paths` | after both sign-offs: slack through the gates of the ECO and from the static inputs into the compare stage, before and after, in every mode at the slow and fast corners, into `build/eco/touched_paths.rpt` |
 | `make records RUN=name` | after `make signoff`: the ten worst setup paths in func and capture into `runs/name_setup_paths.txt`, and the placement picture by unit, `runs/placement.png` |
 | `make picture` | the routed picture `runs/layout.png` from the final database |
-| `make eco-picture` | the touched nets of release 1.1, `runs/layout_eco.png` |
+| `make eco-picture` | the touched nets of each change of the ECO, `runs/layout_eco.png` (release 1.1) and `runs/layout_eco_fifo.png` (release 1.2) |
 | `make spares-report` | the table of spare cells from the final database, into `build/flow/spares.rst` |
 | `make row-fill-check` | the rows of a database (`CHECK_ODB`) filled edge to edge, as the flow stages check them |
-| `make cases` | regenerates `tests/cases/` from the reference model; `python3 model/gen_cases.py --release 1.1 --output DIR` writes release 1.1's cases, which the ECO's copy must equal |
+| `make cases` | regenerates `tests/cases/` from the reference model; `python3 model/gen_cases.py --release 1.1 --output DIR` writes release 1.1's cases, which the ECO's copy must equal (release 1.2 changes no case) |
 
 Each flow stage is redone when the content of its inputs changes, not their dates. The thread
 count is part of every stage's stamp and pins each tool's threads. At one thread count two clean
