@@ -252,6 +252,12 @@ of 1f46f6b. ``scripts/compare_builds.py`` on E3 and G13 gave ``COMPARE PASS: 44 
 equal``, from ``1_synth.v`` to both GDS. E3's ``make signoff-eco JOBS=8`` gave ``SIGNOFF PASS
 ovada_eco: 30 passed`` and every own check PASS, before G13 started its sign-off.
 
+CI
+--
+
+``bash .ci/run`` on a fresh clone of the record's commit (bfc0856), with an empty ``HOME``: ``ci: 6
+passed, 0 failed``, in 871 s.
+
 Not checked
 -----------
 
