@@ -429,11 +429,12 @@ them in the flow and the constraints (plan, Scan enable and Capture).
      - G13
    * - V1
      - A *stop* decoded in the cycle of a pattern's last operation, or while only the drain keeps
-       ``STATUS.running`` at 1, issues no operation in cycle ``d`` + 1, while the interface
-       specification (Ring access while a pattern runs) says that the sequencer issues its last
-       operation then.
+       ``STATUS.running`` at 1, issues no operation in cycle ``d`` + 1, and the pattern's last
+       vector leaves the pins in cycle ``d`` + 7 or earlier.
      - low
-     - None yet. The outcome is right and the sentence is not; release 1.2 changes nothing there.
+     - The design was right. The interface specification (Ring access while a pattern runs) now
+       says that the sequencer issues no operation after cycle ``d`` + 1 and that the last vector
+       leaves by cycle ``d`` + 8.
      - none
      - none
    * - V2
@@ -522,6 +523,6 @@ in the patched RTL, with a simulation of the register file and the FIFO for the 
      - ``test=ring``, ``test=rx_loss``
    * - *Start*, *stop*, *clear map*, ``LATENCY`` write, ring memory request and self-test start
      - each is judged on the state of its decode cycle, and no condition raised in that cycle
-       changes its outcome one cycle later, except *stop* (V1, text only)
+       changes its outcome one cycle later
      - the runs of release 1.1
 

@@ -1063,8 +1063,7 @@ Open items
 
 Releases 1.0.3 and 1.2 (run G13) are signed off and have no open item of sign-off. One mutant
 survives the testbench of both, within the mutant bars of sign-off, as it did in every release
-before, the scan rule after capture rests on the tester, and the design review left two faults
-open (V1 and V2).
+before, the scan rule after capture rests on the tester, and design review V2 is open.
 
 .. list-table::
    :header-rows: 1
@@ -1094,11 +1093,6 @@ open (V1 and V2).
        write pointer, the read side reads once more, and after that much phase movement finds the
        FIFO empty and sets ``STATUS.FIFO error``, which the receive reset should leave as it is.
        The tester can read ``STATUS`` before a receive reset and clear a new error after it.
-   * - *Stop* in the cycle of the last operation
-     - none
-     - Design review V1. The interface specification says that a *stop* lets the sequencer issue
-       its last operation in cycle ``d`` + 1, which does not happen when the pattern ends in cycle
-       ``d`` on its own. No operation follows cycle ``d`` + 1 in any case.
 
 The descriptor table's clock-gate mutant of G4 is caught since run M5, where the testbench's
 SRAM models report a clock edge with every enable low.

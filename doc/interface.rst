@@ -755,9 +755,9 @@ that cycle returns. While ``STATUS.running`` is 1 the outcomes are these.
    * - Read of any register
      - *done*, with the register's value in cycle ``d``. All 32 bits come from that one cycle.
    * - Write of ``CTRL`` with *stop*
-     - *done*. The sequencer issues its last operation in cycle ``d`` + 1. Every operation
-       issued up to then still leaves the pins, the last one in cycle ``d`` + 8, and retires
-       through the fail map.
+     - *done*. The sequencer issues no operation after cycle ``d`` + 1. Every operation issued
+       up to then still leaves the pins, the last one by cycle ``d`` + 8, and retires through the
+       fail map.
    * - Write of ``CTRL`` with no bit set
      - *done*, no effect.
    * - Write of ``CTRL`` with *start* or *clear map*, or with more than one bit
