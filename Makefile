@@ -83,7 +83,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ovada_chip,.gds .v .pg.v .lef _slow.lib 
 HANDOFF_CHECKS := $(HANDOFF)/checks/timing_model_slow.rpt $(HANDOFF)/checks/timing_model_fast.rpt \
     $(HANDOFF)/checks/views.rpt
 
-# Both sets: the released chip's into build/handoff, then release 1.2's into build/eco/handoff
+# Both sets: the released chip's into build/handoff, then release 1.3's into build/eco/handoff
 handoff:
 	$(MAKE) --no-print-directory handoff-chip
 	$(MAKE) --no-print-directory handoff-eco
@@ -325,5 +325,5 @@ ir-reports:
 	$(PYTHON_EXE) flow/scripts/ir_reports.py $(HANDOFF_DEF) signoff/ovada.limits.toml $(IR_REPORTS) \
 	    func=$(SIGNOFF_OUT) shift=$(SHIFT_OUT)
 
-# Release 1.2 ECO (release 1.1's change and the FIFO error's clear)
+# Release 1.3 ECO (the changes of releases 1.1, 1.2 and 1.3)
 include eco/eco.mk

@@ -859,6 +859,13 @@ Receive FIFO and receive valid
        in cycle ``d`` shows. An error raised in cycle ``d`` or later stays set, also when
        ``STATUS`` already showed one in cycle ``d``. Releases 1.0 and 1.1 clear an error raised
        in cycle ``d`` at the end of cycle ``d`` + 1. Release 1.2 keeps it.
+   * - A receive reset after the phase of ``clk_rx`` has moved by up to 20 ns
+     - ``STATUS.FIFO error`` keeps its value, in whichever order the core side takes the write
+       side's clear and its write pointer. In releases 1.0 to 1.2 the write pointer stops at the
+       edge at which the reset reaches the write side, and if the core takes the clear one edge
+       after the pointer, the read side reads once more. After 12 to 20 ns of late movement,
+       depending on the phase at the start, that read finds the FIFO empty and sets the error.
+       Release 1.3 keeps the error as it was.
    * - A ``LATENCY`` write decoded in cycle ``d`` with a FIFO error or restart in cycle ``d`` or
        ``d`` + 1
      - The write is answered *done* and ``L`` takes the value, but receive valid stays 0.

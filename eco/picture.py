@@ -1,6 +1,7 @@
 # Picture of one change's touched nets over the cells around them, from the ECO's final DEF
-# Usage: picture.py FINAL.def NETS.tcl FAULT_NETS.tcl CHANGE PICTURE.png LEF...
-# CHANGE is 1.1 (compares only while running) or 1.2 (the FIFO error's clear).
+# Usage: picture.py FINAL.def NETS.tcl FAULT_NETS.tcl RX_RESET_NETS.tcl CHANGE PICTURE.png LEF...
+# CHANGE is 1.1 (compares only while running), 1.2 (the FIFO error's clear) or 1.3 (the receive
+# reset's loads).
 
 import re
 import sys
@@ -8,8 +9,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-def_path, nets_path, fault_path, change, picture = sys.argv[1:6]
-lef_paths = sys.argv[6:]
+def_path, nets_path, fault_path, rx_reset_path, change, picture = sys.argv[1:7]
+lef_paths = sys.argv[7:]
 text = open(def_path).read()
 
 # Nets of the change
@@ -34,8 +35,22 @@ elif change == "1.2":
         (select.group(1), "FIFO fault or its complement, into the mux select", 0x30ff30),
         ("eco_error_clear", "spare mux into the clear register", 0xffff00),
     ]
+elif change == "1.3":
+    rx_reset = open(rx_reset_path).read()
+    found.update(re.findall(r"^set (\w+) \{(\S+)\}", rx_reset, re.M))
+    tied = re.search(r"^set tie_high_pins \{\{(\S+) (\S+)\}", rx_reset, re.M)
+    if tied is None:
+        sys.exit("Error: no tied pin in " + rx_reset_path)
+    tie = re.search(r"^\s*-\s+(\S+)[^;]*?\(\s*%s\s+%s\s*\)" % (re.escape(tied.group(1)), tied.group(2)), text, re.M)
+    if tie is None:
+        sys.exit("Error: no net on %s %s" % tied.groups())
+    touched = [
+        (found["reset_net"], "receive reset, now into rx_clear's gate alone", 0xff3030),
+        (tie.group(1), "spare tie into the write side's former reset loads", 0x30ff30),
+        (found["clear_pin_net"], "former branch to rx_clear's gate, now held high", 0xffff00),
+    ]
 else:
-    sys.exit("Error: change %s is neither 1.1 nor 1.2" % change)
+    sys.exit("Error: change %s is none of 1.1, 1.2 and 1.3" % change)
 
 # Cell sizes
 sizes = {}
@@ -76,6 +91,8 @@ if missing:
 xs = [x for paths in segments.values() for points in paths for x, _ in points]
 ys = [y for paths in segments.values() for points in paths for _, y in points]
 area = db.DBox(min(xs) - 30, min(ys) - 30, max(xs) + 30, max(ys) + 30)
+if area.width() < area.height() / 2:
+    area = area.enlarged(db.DVector((area.height() / 2 - area.width()) / 2, 0))
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -110,7 +127,7 @@ for index, (name, label, color) in enumerate(touched):
             top.shapes(net_layers[index]).insert(db.DPath([db.DPoint(x, y) for x, y in points], 0.8))
 
 # Legend below the view
-step = area.height() / 12
+step = min(area.height() / 12, area.width() / 8)
 y = area.bottom - step
 for index, (name, label, color) in enumerate(touched):
     top.shapes(net_layers[index]).insert(db.DBox(area.left, y - 0.6 * step, area.left + 0.6 * step, y))

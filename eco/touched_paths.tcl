@@ -1,7 +1,7 @@
-# Slack through the gates of the release 1.1 and 1.2 changes, in one mode at one corner
+# Slack through the gates of the release 1.1, 1.2 and 1.3 changes, in one mode at one corner
 # ODB is the released or the ECO's final database, SPEF the sign-off's parasitics of that database,
-# and NETS and FAULT_NETS the nets that eco/find_nets.py and eco/find_fault.py found in the
-# released netlist.
+# and NETS, FAULT_NETS and RX_RESET_NETS what eco/find_nets.py, eco/find_fault.py and
+# eco/find_rx_reset.py found in the released netlist.
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set timing_mode $::env(MODE)
@@ -10,6 +10,7 @@ set spef $::env(SPEF)
 load_stage $::env(ODB) $corner
 source $::env(NETS)
 source $::env(FAULT_NETS)
+source $::env(RX_RESET_NETS)
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -52,6 +53,19 @@ foreach net [concat $fault_nets $complement_nets] {
 if {[$block findNet eco_error_clear] ne "NULL"} {
     lappend points spare_mux [driver_pin eco_error_clear]
 }
+
+# Pins of the release 1.3 change: rx_clear's gate and the receive reset where it fans out by the
+# FIFO, in both databases
+set clear_gate_inst [$block findInst [lindex $clear_pin 0]]
+if {$clear_gate_inst eq "NULL"} {
+    stage_error "the database lacks [lindex $clear_pin 0]"
+}
+foreach iterm [$clear_gate_inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+        lappend points rx_clear_gate [driver_pin [[$iterm getNet] getName]]
+    }
+}
+lappend points reset_branch [driver_pin $reset_net]
 
 proc worst {kind args} {
     set ends [find_timing_paths -path_delay $kind -group_path_count 1 {*}$args]

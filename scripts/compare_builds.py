@@ -22,8 +22,9 @@ FLOW = ["1_synth.v", "2_1_floorplan.odb", "2_2_scan.odb", "2_3_pdn.odb", "3_1_gp
         "5_4_eco_typ.odb", "5_5_eco_fast.odb", "5_6_eco_route.odb", "5_7_eco2_slow.odb", "5_8_eco2_typ.odb",
         "5_9_eco2_fast.odb", "5_10_eco2_route.odb", "5_11_antenna.odb", "6_final.odb", "6_final.def",
         "6_final.v", "6_stream.gds", "6_final.gds"]
-ECO = ["1_synth.v", "nets.tcl", "fault_nets.tcl", "7_1_connect.odb", "7_2_fifo_error.odb", "7_3_antenna.odb",
-       "7_final.odb", "7_final.def", "7_final.v", "7_stream.gds", "7_final.gds"]
+ECO = ["1_synth.v", "nets.tcl", "fault_nets.tcl", "rx_reset_nets.tcl", "7_1_connect.odb", "7_2_fifo_error.odb",
+       "7_3_rx_reset.odb", "7_4_antenna.odb", "7_final.odb", "7_final.def", "7_final.v", "7_stream.gds",
+       "7_final.gds"]
 FINAL = {"flow/6_final.odb", "flow/6_final.def", "flow/6_final.gds", "eco/7_final.odb", "eco/7_final.def",
          "eco/7_final.gds"}
 

@@ -1,4 +1,4 @@
-# Release 1.2 in test_mode 11, for the equivalence proof alone, as for the released chip
+# Release 1.3 in test_mode 11, for the equivalence proof alone, as for the released chip
 include = ["signoff/ovada_eco.limits.toml", "signoff/ovada_common.toml"]
 design = "build/eco/src/design.json"
 patience = 4
