@@ -502,6 +502,13 @@ Every path from ``clk_rx`` to ``clk_core`` and back is bounded by one core perio
 clocks' latency ignored, so that the write pointer's bits reach the first synchronizer stage
 within one sampling period of each other.
 
+A receive reset raises ``rx_clear`` at the first ``clk_rx`` edge at which the synchronized reset
+is low, and the pointer is zeroed one edge later, so the read side holds before it can see the
+jump. The bound does not order ``rx_clear`` against pointer bits launched at the same edge, so
+the core may take ``rx_clear`` one edge after them. The released FIFO stops the pointer at the
+edge that raises ``rx_clear``, and in that order a receive reset can set a FIFO error (design
+review V2). Release 1.3 lets the pointer run up to the clear (Release 1.3).
+
 Ring handshake
 ~~~~~~~~~~~~~~
 
@@ -1664,3 +1671,108 @@ spare mux keep 0.798 ns of setup (the clear's paths had 2.107 ns before) and tho
 fault 5.560 ns (5.874 ns before); hold through the mux is 1.795 ns slow and 0.685 ns fast, and the
 worst slack of the chip is unchanged (``make eco-paths``, run G13). Sign-off's ``frozen`` check
 found no cell added, removed, moved or resized.
+
+Release 1.3
+-----------
+
+Release 1.3 makes a receive reset leave ``STATUS.FIFO error`` as it is, in whichever order the
+core takes the write side's clear and its write pointer (interface specification, Receive FIFO
+and receive valid). In the released FIFO the first ``clk_rx`` edge at which the synchronized
+``rst_rx_n`` is low raises ``rx_clear`` and stops the write pointer. The two leave that edge
+together through separate synchronizers. If a core edge falls between their arrivals, or the
+first stage of ``rx_clear``'s synchronizer resolves late at a coincident edge, the core takes
+``rx_clear`` one edge after the pointer. The read side then reads once more against a pointer
+that did not advance. Once the phase of ``clk_rx`` has moved late far enough that the read side
+sees a single word at that moment, the extra read finds the FIFO empty, raises a fault and sets
+the error. That takes 12 to 20 ns of late movement, depending on the phase at the start, which
+is inside the 20 ns that the interface specification allows.
+
+In release 1.3 the write pointer advances and stores the captured word also at the edge that
+raises ``rx_clear``. Its increment no longer depends on ``rst_rx_n``, and the write enable is
+``!rx_clear``. Nothing that the read side uses changes at that edge but ``rx_clear`` itself, so
+the read side may take ``rx_clear`` with the pointer or one edge later, and in both cases every
+word that it reads with receive valid is one that the write side stored.
+
+The core side depends on the order of two crossings in two more places, and in both the second
+leaves one ``clk_rx`` edge after the first: the pointer's jump to zero one edge after ``rx_clear``
+rises, and its first step one edge after ``rx_clear`` falls. Taken one core edge late,
+``rx_clear`` arrives with the second crossing at worst. The read side holds on ``rx_clear``, so it
+ignores the jump, and it starts from the first step as usual. Only ``core_clear`` crosses toward
+the write side, so that side depends on no order. The ring's handshake carries held fields under
+one toggle in each direction and has no such pair.
+
+The change and its test are a third patch, ``eco/release_1_3.patch``, which make applies after
+release 1.2's. The chip's testbench cannot give one crossing a later arrival than another,
+because the RTL runs without delays and the testbench may not look inside the design. The patch
+therefore adds a testbench of the FIFO alone (``tb/fifo_crossing``), run in Icarus by ``make
+fifo-crossing`` in the ECO's sign-off and in CI. Its synchronizer model delivers one chosen
+crossing one core edge late: ``rx_clear``, the write pointer or ``core_clear``. It sweeps nine
+start phases of ``clk_rx`` from 50 ps to 9.95 ns after ``clk_core``, phase movements of 10 to
+20 ns late and 10 to 20 ns early, and receive resets of 400 to 450 ns at two points of the core
+cycle. Each of its 720 trials requires the reset to leave the error at 0, receive started to rise
+within 20 core cycles after it, reads to resume, and every word read with receive valid to be
+the next word written. On release 1.2's FIFO 76 trials fail, all with ``rx_clear`` late and late
+movement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start phase
+     - Late movement that sets the error on release 1.2
+   * - 9.95 and 9 ns
+     - 12 ns and more
+   * - 7.5 and 6 ns
+     - 15 ns and more
+   * - 5 ns
+     - 15 ns and more (at 15 ns the edges coincide)
+   * - 4 ns
+     - 17 ns and more
+   * - 2.5 ns
+     - 19 ns and more
+   * - 1 ns
+     - 19 ns and more (at 19 ns the edges coincide)
+   * - 50 ps
+     - 20 ns
+
+Where a movement ends exactly on a ``clk_core`` edge the testbench lets the core sample the
+pointer's old value, as a register with a clock-to-output delay would. With the mend every trial
+passes.
+
+The released netlist needs no new gate. ``eco/find_rx_reset.py`` follows the receive reset from
+the scan-mode select behind its synchronizer through a tree of buffers and one inverter to its 16
+loads. One is ``rx_clear``'s gate, and each of the others reaches only the write pointer, its
+Gray copy or the storage enables. The finder moves ``rx_clear``'s reset pin to the net where the
+tree first fans out beside the FIFO and ties that net's other loads to the reset's inactive
+level. It checks that plan by simulating all 136 write-side register inputs from random values:
+``rx_clear``'s input must follow the reset as before, and every other input must equal its value
+with the reset inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Before
+     - After
+   * - receive reset where it fans out beside the FIFO (``net12301``)
+     - into an inverter and a buffer that feed the 15 write-side loads and ``rx_clear``'s gate
+     - into ``rx_clear``'s gate alone
+   * - branch to ``rx_clear``'s gate (``net9471``)
+     - buffer output into ``rx_clear``'s gate and four pointer gates
+     - the four pointer gates, held high
+   * - tie net of ``spare_15``
+     - the spare NAND2s' inputs
+     - also the inverter and the buffer
+
+The stage ``7_3_rx_reset`` follows release 1.2's ``7_2_fifo_error`` and works as the earlier
+stages do. The antenna stage is now ``7_4_antenna``.
+
+In run G14 the stage took the tie cell of ``spare_15``, whose net gained 129.4 um to reach the
+two tied pins, while the reset net gained 33.2 um to reach ``rx_clear``'s gate and the former
+branch lost 21.6 um. The detailed router moved no other net, so three nets changed against
+release 1.2, on Metal1 to Metal4 and Via1 to Via3, and 16 against release 1.0.3. The first two
+stages give exactly release 1.2's final database (same sha256), and the antenna stage found
+nothing to repair. With sign-off's parasitics at the slow corner, the paths through
+``rx_clear``'s gate keep 7.972 ns of setup in func (7.483 ns before) and 0.554 ns of hold, 0.199
+ns at the fast corner (both unchanged), and the worst slack of the chip is unchanged (``make
+eco-paths``, run G14). Sign-off's ``frozen`` check found no cell added, removed, moved or
+resized.

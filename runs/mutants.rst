@@ -197,3 +197,16 @@ release before: the ring's ``new_request`` held at 1 in the request-data logic. 
 table names ``test=error_clear`` as the catching run of four of them. The draw did not pick the mutant that drops
 ``!fifo_fault`` from the clear; that mutant is release 1.1's RTL, on which ``test=error_clear``
 fails (run record G13, Cause and fix). The released chip's draw in G13 gave the counts of G12.
+
+Release 1.3
+-----------
+
+Run G14 signed off release 1.3 with the patched copy's RTL and the chip's testbench, whose twelve
+runs are release 1.2's. The ECO's draw caught 30 of 30 over all modules (2 more proved
+equivalent) and 19 of 20 in control logic (1 more equivalent), with the same survivor as every
+release before: the ring's ``new_request`` held at 1 in the request-data logic. One mutant of the
+draw lies in the changed write side of the receive FIFO, ``rx_clear`` inverted in the storage
+write, and ``test=late_latency`` caught it. The receive FIFO's own testbench (``make
+fifo-crossing``) is not a sign-off bench, so sign-off's mutants do not run it. It fails on the
+FIFO without release 1.3's change (run record G14, Cause and fix). The released chip's draw in
+G14 gave G13's mutants and verdicts.

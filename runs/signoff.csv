@@ -32,6 +32,6 @@ ovada_eco,multicycles,10
 ovada_eco,period_ns,10
 ovada_eco,power_mw,129.494
 ovada_eco,setup_slack_ns,0.128779
-ovada_eco,synth_cells,23692
+ovada_eco,synth_cells,23727
 ovada_eco,timed_endpoints,50778
-ovada_eco,wire_length_um,2.9059e+06
+ovada_eco,wire_length_um,2.90605e+06

@@ -2,7 +2,7 @@ Runs
 ====
 
 Mutant runs are recorded in `Mutants <mutants.rst>`_. ``signoff.csv`` holds the main figures
-of run G13 (rows ``ovada``, release 1.0.3, and ``ovada_eco``, release 1.2), written by ``make signoff``
+of run G14 (rows ``ovada``, release 1.0.3, and ``ovada_eco``, release 1.3), written by ``make signoff``
 (``signoff run --record``), against which later runs are compared. The ECO runs route only the
 touched nets with an incremental global route, whose overflow is not reported.
 
@@ -466,3 +466,23 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - 0
      - 55.9%, 31,455 cells
      - `Releases 1.0.3 and 1.2 <g13_release.rst>`_
+   * - E4 (release 1.3)
+     - stage inputs of c771f9c
+     - ECO GDS, ``equiv``, ``frozen``, mode-11 ``equiv``, source checks; compared with G14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 31,455 cells
+     - `Releases 1.0.3 and 1.3 <g14_release.rst>`_
+   * - G14 (releases 1.0.3 and 1.3)
+     - c771f9c
+     - GDS and ECO GDS, both sign-offs, own checks, hand-off, release
+     - 0.16 / 0.16
+     - 0.0 / 0.0
+     - 0.05 / 0.05
+     - 0
+     - 0
+     - 55.9%, 31,455 cells
+     - `Releases 1.0.3 and 1.3 <g14_release.rst>`_

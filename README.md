@@ -5,31 +5,33 @@ cycle of its 100 MHz core clock it sends one test vector (20-bit address, 16-bit
 strobes and a forwarded clock) to the device under test, compares the data that comes back
 against what it expected, and records fails in a bitmap and in row and column fail counters for
 redundancy analysis. A serial register ring configures it. The chip is built flat with its pad
-ring: 89 pads, ten SRAMs, 31,455 standard cells in the routed chip of run G13, and
+ring: 89 pads, ten SRAMs, 31,455 standard cells in the routed chip of run G14, and
 staggered-clock full scan in four groups of four chains.
 
 ![Routed chip](runs/layout.png)
 
-The picture is the routed chip of run G13, release 1.0.3 (2.81 mm die): fail bitmaps on the south
+The picture is the routed chip of run G14, release 1.0.3 (2.81 mm die): fail bitmaps on the south
 edge east of the analog keep-out, counters above them, the descriptor and scramble tables in the
 top row, the topology table and the delay line in the east strip.
 
-**Status: signed off.** Releases 1.0.3 and 1.2 are run G13, built from a clean clone of commit
-1f46f6b: `make signoff JOBS=8` gave SIGNOFF PASS for the released chip and for its ECO in all four
+**Status: signed off.** Releases 1.0.3 and 1.3 are run G14, built from a clean clone of commit
+c771f9c: `make signoff JOBS=8` gave SIGNOFF PASS for the released chip and for its ECO in all four
 modes at three corners, every own check passed on both, `make handoff JOBS=8` passed, and both
-`--release` runs gave SIGNOFF PASS. A second build of the same stage inputs (run E3) gave every
+`--release` runs gave SIGNOFF PASS. A second build of the same stage inputs (run E4) gave every
 file equal, byte for byte (hashes under Releases). Release 1.0.3 times `scan_en` in capture and
-ignores it outside scan mode. Release 1.2 is release 1.0.3 after one metal-only ECO with two
-functional changes: release 1.1's, which enables a compare only while a pattern runs, and its own,
-which keeps a FIFO error raised in the decode cycle of a write of 1 to `STATUS` bit 4. Releases
-1.0.3 and 1.1.2 clear such an error. One mutant still survives the testbench of both releases
-(see Targets), within the mutant bars. The runs are in [runs/table.rst](runs/table.rst).
+ignores it outside scan mode. Release 1.3 is release 1.0.3 after one metal-only ECO with three
+functional changes: release 1.1's, which enables a compare only while a pattern runs, release
+1.2's, which keeps a FIFO error raised in the decode cycle of a write of 1 to `STATUS` bit 4, and
+its own, which keeps a receive reset from setting a FIFO error when the core takes the receive
+side's clear one edge after its write pointer. Releases 1.0.3 to 1.2 can set the error so after
+12 to 20 ns of late `clk_rx` phase movement. One mutant still survives the testbench of both
+releases (see Targets), within the mutant bars. The runs are in [runs/table.rst](runs/table.rst).
 
 ## RTL freeze
 
 The RTL was frozen at commit a28c08b. Since then it changed for reported reasons only: the ring's
 memory request is registered beside each memory (a 4.5 ns setup miss), every output comes straight
-from a register (output timing), and `pat_clk` runs through a core reset. Releases 1.1 and 1.2
+from a register (output timing), and `pat_clk` runs through a core reset. Releases 1.1 to 1.3
 change it only in their patches, applied to a copy. The outline is fixed from the frozen netlist
 after scan insertion: 471,604 um2 of standard cells and 1,803,688 um2 of macros fill 53.0% of the core less
 the 200 x 200 um keep-out.
@@ -43,17 +45,17 @@ the 200 x 200 um keep-out.
 
 ## Targets and results
 
-Figures of releases 1.0.3 and 1.2 come from run G13 (`make signoff JOBS=8` and `make handoff
-JOBS=8` at commit 1f46f6b). Timing is sign-off's, with extracted parasitics and 5% derates. The
+Figures of releases 1.0.3 and 1.3 come from run G14 (`make signoff JOBS=8` and `make handoff
+JOBS=8` at commit c771f9c). Timing is sign-off's, with extracted parasitics and 5% derates. The
 figures of earlier releases are in their run records.
 
-| Target | Limit | Release 1.0.3 (G13) | Release 1.2 (G13) |
+| Target | Limit | Release 1.0.3 (G14) | Release 1.3 (G14) |
 |---|---|---|---|
 | Throughput | 1 vector and 1 fail-map update per cycle | 1 and 1 (workload run, RTL and both netlists) | 1 and 1 (workload run, patched RTL and both netlists) |
 | Setup, slow corner, 0.3 ns uncertainty | 10 ns | func 0.162 ns, mbist 0.162 ns, shift 0.129 ns, capture 0.162 ns; typical and fast corners met | func 0.162 ns, mbist 0.162 ns, shift 0.129 ns, capture 0.162 ns |
 | Hold, every mode, slow and fast corners | 0 ns | met, 0.046 ns at worst (fast); per-mode reports from `make handoff` equal sign-off's to 0.1 ps | met, 0.046 ns at worst; the hand-off reports equal sign-off's to 0.1 ps |
 | Signal pins against their clocks, each port with its bond pad | 4.5 ns, ring 20 ns | met in every mode and corner; in capture `pat_data` and the chain heads to the 40 ns cycle after capture | met in every mode and corner |
-| Static pins, 5 ns against `clk_core` | the specification's pin rules | `scan_en`: timed in capture at every corner, setup 0.381 ns (slow), hold 0.077 ns (fast); reaches nothing in func and mbist; held high in shift. `test_mode`: held in every mode, since it changes only in reset (freed in func and capture: setup -2.417 ns, func, and -0.863 ns, capture; hold -1.621 ns; slow corner). Resets: bounded to 15 ns in func and mbist, at least 7.69 ns to spare (slow); held high in shift and capture (`make static-pins`) | the same (`make static-pins` on the ECO's database gave the same figures) |
+| Static pins, 5 ns against `clk_core` | the specification's pin rules | `scan_en`: timed in capture at every corner, setup 0.381 ns (slow), hold 0.077 ns (fast); reaches nothing in func and mbist; held high in shift. `test_mode`: held in every mode, since it changes only in reset (freed in func and capture: setup -2.417 ns, func, and -0.863 ns, capture; hold -1.621 ns; slow corner). Resets: bounded to 15 ns in func and mbist, at least 7.69 ns to spare (slow); held high in shift and capture (`make static-pins`) | the same in every sign-off mode; with `test_mode` freed in func, `test_mode[1]` setup -1.948 ns in place of -2.417 ns (slow), since the FIFO's write side no longer sees the reset select (`make static-pins` on the ECO's database) |
 | `scan_en` ignored outside scan mode | modes 00, 01 and 11 | equivalence with `scan_en` free in 00 and 01 (sign-off) and in 01 and 11 (`make mode11-equiv`) | the same on the ECO's netlists |
 | Insertion delay | 3.5 ns | 2.913 ns slow, 1.346 ns fast, in every mode (own report) | the same (own report) |
 | Skew per domain and shift group | 0.6 ns | func domain 0.471 ns; shift groups at most 0.428 ns; capture 0.471 ns, at the slow corner (own report) | the same (own report) |
@@ -65,45 +67,63 @@ figures of earlier releases are in their run records.
 | Scan shift | every chain of every group | flush passes through 16 chains of 322 to 349, checked against the integration notes, 15,716 shift edges and a capture (own check) | flush passes, the same 16 chains (own check) |
 | Four-state reset | no control output unknown | passes, 8 runs, netlist and RTL (own check) | the same (own check) |
 | Memory self-test on the final netlist | passes | passes with the bench's SRAM models (gatesim) and with the kit's SRAM models (own run) | passes with the bench's and with the kit's SRAM models |
-| Standard cells | about 30,000 | 23,776 synthesized (sign-off's count), 31,455 placed and routed, 319 of them spares | 23,692 synthesized from the patched RTL, 31,455 placed and routed; three spares now used |
+| Standard cells | about 30,000 | 23,776 synthesized (sign-off's count), 31,455 placed and routed, 319 of them spares | 23,727 synthesized from the patched RTL, 31,455 placed and routed; three spare gates and one spare tie cell now used |
 | Core utilization | 53% at RTL freeze | 53.0% frozen netlist; 55.4% placed (floorplan check), 55.9% routed (sign-off) | 55.9% routed, no cell added |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% (patched copy) |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; survivor: the ring's new_request held at 1 in the request-data logic, which no pin shows | 30 of 30, 19 of 20, the same survivor; `test=late_latency` kills the mutant that drops `running` (G8 record); `test=error_clear` fails on the RTL without release 1.2's change |
+| Receive reset with a crossing one edge late | `STATUS.FIFO error` kept (interface specification) | fails: 76 of 720 trials of `make fifo-crossing` set the error (`rx_clear` late, 12 to 20 ns of late movement), run on the released FIFO outside sign-off | 720 of 720 trials pass (`make fifo-crossing`, in the ECO's sign-off) |
 | Slew, capacitance | Liberty limits | met | met |
 | DRC | no marker | no marker | no marker |
 | LVS | clean | clean | clean |
 | Antennas | none | none (154 diodes) | none (154 diodes, none added) |
-| Metal-only change (release 1.2) | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 and their vias unchanged; 13 nets rerouted against release 1.0.3 (10 touched, 3 neighbours), 5 against release 1.1.2 |
-| Exact rebuild | | a second build gave the same database, DEF and GDS (run E3; D5, D6 and D7 at earlier commits) | the same, for the ECO's database, DEF and GDS (run E3) |
+| Metal-only change (release 1.3) | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 and their vias unchanged; 16 nets rerouted against release 1.0.3 (13 touched, 3 neighbours), 3 against release 1.2 |
+| Exact rebuild | | a second build gave the same database, DEF and GDS (runs E3 and E4; D5, D6 and D7 at earlier commits) | the same, for the ECO's database, DEF and GDS (run E4) |
 
 ## Releases
 
+### Release 1.3
+
+Release 1.3 is release 1.0.3 after a metal-only ECO on its routed database with three functional
+changes (plan, Release 1.1 to Release 1.3). Release 1.1's change removes the one hazard that
+release 1.0 left to the tester: a compare acts only while `running` is 1, so a `LATENCY` write
+after a pattern affects the next pattern only. Release 1.2's change makes a write of 1 to
+`STATUS` bit 4 clear only a FIFO error that a read in its decode cycle would return. Release
+1.3's own change keeps a receive reset from setting `STATUS.FIFO error` (interface specification,
+Receive FIFO and receive valid). In releases 1.0.3 to 1.2 the write pointer stops at the edge at
+which the reset raises the receive side's clear, and if the core takes the clear one edge after
+the pointer, the read side reads once more and, after 12 to 20 ns of late `clk_rx` phase
+movement, finds the FIFO empty.
+
+The released RTL, testbench and flow stay as they are. Make applies `eco/release_1_1.patch`,
+`eco/release_1_2.patch` and `eco/release_1_3.patch` in turn to a copy under `build/eco/src`,
+which is synthesized for the equivalence proof and simulated by the ECO's sign-off,
+`signoff/ovada_eco.toml`. Release 1.3's patch lets the write pointer run up to the clear and adds
+the receive FIFO's own testbench, which `make fifo-crossing` runs with each crossing delivered one
+core edge late in turn: it fails 76 of its 720 trials on release 1.2's FIFO and passes all on
+release 1.3's. The chip's testbench keeps its twelve runs, since its RTL runs without delays and
+it may not look inside the design, so it cannot make one crossing arrive later than another. The
+ECO's stages run on release 1.0.3's final database: `7_1_connect` (release 1.1) and
+`7_2_fifo_error` (release 1.2) give exactly release 1.2's final database, `7_3_rx_reset` moves
+`rx_clear`'s reset pin and ties the write side's reset loads to a spare tie cell, and the antenna,
+final and GDS stages follow. The three changes use three spare gates and one spare tie cell and
+reroute 16 nets against release 1.0.3 (three against release 1.2), on Metal1 to Metal5 and Via1
+to Via4. [runs/layout_eco.png](runs/layout_eco.png),
+[runs/layout_eco_fifo.png](runs/layout_eco_fifo.png) and
+[runs/layout_eco_rx_reset.png](runs/layout_eco_rx_reset.png) show the touched nets of each
+change.
+
+Releases 1.0.3 and 1.3 are run G14 at commit c771f9c: in a fresh clone with an empty `build/`,
+`make signoff JOBS=8`, `make handoff JOBS=8`, and then both `--release` runs side by side, with
+nothing changed in between. The run record is [runs/g14_release.rst](runs/g14_release.rst).
+
 ### Release 1.2
 
-Release 1.2 is release 1.0.3 after a metal-only ECO on its routed database with two functional
-changes (plan, Release 1.1 and Release 1.2). Release 1.1's change removes the one hazard that
-release 1.0 left to the tester: a compare acts only while `running` is 1, so a `LATENCY` write
-after a pattern affects the next pattern only. Release 1.2's own change makes a write of 1 to
-`STATUS` bit 4 clear only a FIFO error that a read in its decode cycle would return (interface
-specification, Receive FIFO and receive valid). In releases 1.0.3 and 1.1.2 the clear, registered
-one cycle after its decode, also cleared an error raised in its decode cycle, so the tester lost
-the only record that the FIFO had failed.
-
-The released RTL, testbench and flow stay as they are. Make applies `eco/release_1_1.patch` and
-then `eco/release_1_2.patch` to a copy under `build/eco/src`, which is synthesized for the
-equivalence proof and simulated by the ECO's sign-off, `signoff/ovada_eco.toml`. The bench run
-`test=error_clear` loads the clear at every cycle around a FIFO error pinned to a known cycle; it
-fails on release 1.1's RTL and on the released RTL at the write decoded in the error's cycle. The
-ECO's stages run on release 1.0.3's final database: `7_1_connect` is release 1.1's stage and gives
-exactly release 1.1.2's final database, `7_2_fifo_error` connects a spare mux that gates the clear
-with the FIFO's fault, and the antenna, final and GDS stages follow. The change uses three spare
-cells and reroutes 13 nets against release 1.0.3 (five against release 1.1.2), on Metal1 to
-Metal5 and Via1 to Via4. [runs/layout_eco.png](runs/layout_eco.png) and
-[runs/layout_eco_fifo.png](runs/layout_eco_fifo.png) show the touched nets of each change.
-
-Releases 1.0.3 and 1.2 are run G13 at commit 1f46f6b: in a fresh clone with an empty `build/`,
-`make signoff JOBS=8`, `make handoff JOBS=8`, and then both `--release` runs side by side, with
-nothing changed in between. The run record is [runs/g13_release.rst](runs/g13_release.rst).
+Release 1.2 is release 1.0.3 with the changes of releases 1.1 and 1.2 alone, run G13 at commit
+1f46f6b ([runs/g13_release.rst](runs/g13_release.rst)). Release 1.3 replaces it. Every script and
+patch that built it is still in use in release 1.3's build, whose first two ECO stages give
+release 1.2's final database, so nothing of it stays out of the build. Make builds release 1.2
+itself at any commit from 1f46f6b to 81b7a8c: check out such a commit, link or create an empty
+`build/`, and run `make signoff JOBS=8` then `make handoff JOBS=8`.
 
 ### Release 1.0.3
 
@@ -121,37 +141,40 @@ is 40 ns (interface specification, Scan), to which capture times `pat_data` and 
 [runs/s13_scan_enable.rst](runs/s13_scan_enable.rst) records the design and its trials.
 
 Release 1.0.3 was first released with release 1.1.2 in run G12 at commit 302f06d
-([runs/g12_release.rst](runs/g12_release.rst)); G13 rebuilt it with the same hashes.
+([runs/g12_release.rst](runs/g12_release.rst)); G13 and G14 rebuilt it with the same hashes.
 
 ### Release 1.1.2
 
 Release 1.1.2 is release 1.1's change alone on release 1.0.3's database, run G12 at commit
-302f06d. Release 1.2 replaces it. Every script and patch that built it is still in use in
-release 1.2's build, whose first ECO stage gives release 1.1.2's final database, so nothing of it
+302f06d. Release 1.2 replaced it. Every script and patch that built it is still in use in
+release 1.3's build, whose first ECO stage gives release 1.1.2's final database, so nothing of it
 stays out of the build. Make builds release 1.1.2 itself at any commit from 302f06d to 9bac7ab:
 check out such a commit, link or create an empty `build/`, and run `make signoff JOBS=8` then
 `make handoff JOBS=8`.
 
 ### Rebuilding the releases exactly
 
-A clean checkout of 1f46f6b rebuilds releases 1.0.3 and 1.2 exactly: `make signoff JOBS=8` then
+A clean checkout of c771f9c rebuilds releases 1.0.3 and 1.3 exactly: `make signoff JOBS=8` then
 `make handoff JOBS=8`, in a fresh clone with an empty `build/`. Later commits change no stage's
-input, only documents and records. Run G13 and run E3, the development build of release 1.2 from
-an empty `build/` in another folder of this machine, whose last stage inputs equal 1f46f6b's,
-gave equal files at all 44 stages that `scripts/compare_builds.py` compares:
+input, only documents and records. Run G14 and run E4, the development build in another folder of
+this machine (the released chip from an empty `build/` as run E3, and the ECO's stages rebuilt
+since, the last time with c771f9c's stage inputs), gave equal files at all 46 stages that
+`scripts/compare_builds.py` compares:
 
-| File | sha256 (runs G13 and E3) |
+| File | sha256 (runs G14 and E4) |
 |---|---|
 | `build/flow/6_final.odb` (release 1.0.3) | `68c65ecf2a54988b5fc55caedd71d35029c1701cbbd28074bb8d8dcd0d309c75` |
 | `build/flow/6_final.def` | `f2268cb8b3eeb293fe6ef01359be516fba1f2c0f1961f42292d98980da371c77` |
 | `build/flow/6_final.gds` | `0fd060dc526796790d5890d2bea3e8503435b236862ff6f8b3c4046c82804358` |
-| `build/eco/7_final.odb` (release 1.2) | `39fa4bf30f50e8814ec67f2ab31caff311efb59514de4d306d89c8e2f15caf6a` |
-| `build/eco/7_final.def` | `b47bd279fc83375910ce0485565f5738cad778a9cce12988efb2d9e605972deb` |
-| `build/eco/7_final.gds` | `36cea375dce838e9340958e01c072861aa0b00c38dc418a48b3ad44f2701e88e` |
+| `build/eco/7_final.odb` (release 1.3) | `f881aabc454af37a481fc6997b646d7e832446a56d3ea4dbb6398dda6da021e1` |
+| `build/eco/7_final.def` | `975db7924e51a36e30dc9abbe6f4bfd6c02c4bcc7e9b173238f5478c863e3218` |
+| `build/eco/7_final.gds` | `6b0e72ac209954a79b5f4490160ed19e8416f96883ed399879dffbc263515c59` |
 
-Release 1.0.3's three files have the hashes of runs G10, G11, G12, D5, D6 and D7 (two machines
-of the project's kind). Release 1.1.2's final database, which release 1.2's first ECO stage gives,
-is `e57daa2f1b076308a20da622b62c43bc6bddf15485d2ad895f61bb072c5ba5eb`, with DEF `437721ea…` and
+Release 1.0.3's three files have the hashes of runs G10 to G14, D5, D6 and D7 (two machines of
+the project's kind). Release 1.3's second ECO stage gives release 1.2's final database,
+`39fa4bf30f50e8814ec67f2ab31caff311efb59514de4d306d89c8e2f15caf6a` (runs G13, E3 and G14), with
+DEF `b47bd279…` and GDS `36cea375…` (G13). Its first stage gives release 1.1.2's final database,
+`e57daa2f1b076308a20da622b62c43bc6bddf15485d2ad895f61bb072c5ba5eb`, with DEF `437721ea…` and
 GDS `6b0d0665…` (runs G12 and D7).
 
 `$PYTHON_EXE scripts/compare_builds.py BUILD_A BUILD_B` compares two builds so, stage by stage,
@@ -161,7 +184,7 @@ every stage's stamp, and other counts were not tried.
 The ECO starts from whatever `build/flow/6_final.odb` the build holds. Its first stage,
 `7_1_connect`, logs the sha256 of that database and names the release whose final database it is,
 from `eco/released_bases.txt` (releases 1.0.1, 1.0.2 and 1.0.3), or says that it is none.
-`make signoff` repeats the line at the end of its summary. In G13 it read:
+`make signoff` repeats the line at the end of its summary. In G14 it read:
 
     ECO start database build/flow/6_final.odb sha256 68c65ecf2a54988b5fc55caedd71d35029c1701cbbd28074bb8d8dcd0d309c75: the released base of release 1.0.3 (first built in run D4 at commit f58967f)
 
@@ -216,9 +239,9 @@ first stage names it as release 1.0.1's base.
 | `model/` | Python reference model, with a release setting, and the generator of `tests/cases/` |
 | `tests/cases/` | generated bench cases (ring programs, DUT faults, expected vectors and read-back) |
 | `flow/` | ORFS synthesis settings, the SDC for all four modes, our OpenROAD stages, the GDS scripts |
-| `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, scan-enable paths, hold buffers, filled rows), the static-pin report, and the stage-by-stage comparison of two builds |
-| `eco/` | the ECO of release 1.2: the patches of releases 1.1 and 1.2 (RTL, cases and bench), the ECO's stages, their net finders, the record of released bases and the check of the start database, touched-path report, layer comparison and pictures |
-| `signoff/` | sign-off configurations of the released chip and of release 1.2, their mode-11 equivalence configurations, the specification's locked limits |
+| `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, scan-enable paths, hold buffers, filled rows, the receive FIFO's crossing testbench of release 1.3), the static-pin report, and the stage-by-stage comparison of two builds |
+| `eco/` | the ECO of release 1.3: the patches of releases 1.1, 1.2 and 1.3 (RTL, cases, the chip's testbench and the receive FIFO's own testbench), the ECO's stages, their net finders, the record of released bases and the check of the start database, touched-path report, layer comparison and pictures |
+| `signoff/` | sign-off configurations of the released chip and of release 1.3, their mode-11 equivalence configurations, the specification's locked limits |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs, run records, layout picture |
 
@@ -233,13 +256,14 @@ PDK in `$PDK_ROOT`. `build/` holds every result and can be removed at any time.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: each step of `make ci JOBS=8` after checking the tools, with a summary of the steps that ran and failed |
-| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` for the released chip and for release 1.2 on the patched copy, the flow through placement, the floorplan and reset checks, and `signoff run --early` on the placed database |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` for the released chip and for release 1.3 on the patched copy, with `make fifo-crossing`, the flow through placement, the floorplan and reset checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis and our stages to `build/flow/3_4_place.odb`, with timing reports |
 | `make final` | clock trees, repair per mode and corner, global and detailed routing, antenna rounds, `build/flow/6_final.odb` |
 | `make gds` | the final GDS with seal ring and fill |
-| `make signoff` | builds the released chip and its ECO to their GDS, then runs `make signoff-chip` and `make signoff-eco` side by side, each into its own log under `build/signoff_logs`, shows their verdicts and says whether the ECO started from a released base; it exits non-zero while any part fails (run G13: 105 minutes) |
-| `make signoff-chip` | everything from a clean checkout to the released chip's GDS, its full sign-off run, a second run for power and IR with the shift workload, and the own checks (run G13: SIGNOFF PASS, every own check PASS) |
-| `make signoff-eco` | the release 1.2 ECO from `build/flow/6_final.odb` to its GDS, `signoff/ovada_eco.toml` with both workloads, and every own check on the ECO's database and netlist |
+| `make signoff` | builds the released chip and its ECO to their GDS, then runs `make signoff-chip` and `make signoff-eco` side by side, each into its own log under `build/signoff_logs`, shows their verdicts and says whether the ECO started from a released base; it exits non-zero while any part fails (run G14: 120 minutes, with CI running beside it for 14 of them) |
+| `make signoff-chip` | everything from a clean checkout to the released chip's GDS, its full sign-off run, a second run for power and IR with the shift workload, and the own checks (run G14: SIGNOFF PASS, every own check PASS) |
+| `make signoff-eco` | the release 1.3 ECO from `build/flow/6_final.odb` to its GDS, `signoff/ovada_eco.toml` with both workloads, every own check on the ECO's database and netlist, and `make fifo-crossing` |
+| `make fifo-crossing` | the receive FIFO of the patched copy alone in Icarus, with each of its crossings delivered one edge late in turn, under phase movement and receive resets (`scripts/fifo_crossing.tcl`, testbench from release 1.3's patch) |
 | `make own-checks` | the project's own checks on the final netlist and database |
 | `make scan-enable-check` | the paths from `scan_en` in capture on the final database with sign-off's parasitics, at the slow and fast corners, by kind of endpoint, with the hold cells on them |
 | `make scan-enable-cts` | the same at the clock tree on the placement estimate, with the 0.45 ns hold margin for the tree to the SCE pins |
@@ -247,15 +271,15 @@ PDK in `$PDK_ROOT`. `build/` holds every result and can be removed at any time.
 | `make static-pins` | the worst setup and hold from each static pin in every mode at the slow and fast corners, and with `test_mode` freed in func and capture |
 | `make handoff` | after `make signoff`: `make handoff-chip`, then `make handoff-eco` |
 | `make handoff-chip` | GDS, netlists, LEF, Liberty at the slow and fast corners, SPEF at the slow, typical and fast corners, the SDC of each mode, per-mode hold reports and per-mode IR reports with drop maps, into `build/handoff` |
-| `make handoff-eco` | the same views and reports of release 1.2, into `build/eco/handoff` |
+| `make handoff-eco` | the same views and reports of release 1.3, into `build/eco/handoff` |
 | `$PYTHON_EXE scripts/compare_builds.py A B` | compares two build folders stage by stage (sha256, and GDS by content where the bytes differ), names the first stage that differs and prints the final hashes |
 | `make eco-paths` | after both sign-offs: slack through the gates of the ECO and from the static inputs into the compare stage, before and after, in every mode at the slow and fast corners, into `build/eco/touched_paths.rpt` |
 | `make records RUN=name` | after `make signoff`: the ten worst setup paths in func and capture into `runs/name_setup_paths.txt`, and the placement picture by unit, `runs/placement.png` |
 | `make picture` | the routed picture `runs/layout.png` from the final database |
-| `make eco-picture` | the touched nets of each change of the ECO, `runs/layout_eco.png` (release 1.1) and `runs/layout_eco_fifo.png` (release 1.2) |
+| `make eco-picture` | the touched nets of each change of the ECO, `runs/layout_eco.png` (release 1.1), `runs/layout_eco_fifo.png` (release 1.2) and `runs/layout_eco_rx_reset.png` (release 1.3) |
 | `make spares-report` | the table of spare cells from the final database, into `build/flow/spares.rst` |
 | `make row-fill-check` | the rows of a database (`CHECK_ODB`) filled edge to edge, as the flow stages check them |
-| `make cases` | regenerates `tests/cases/` from the reference model; `python3 model/gen_cases.py --release 1.1 --output DIR` writes release 1.1's cases, which the ECO's copy must equal (release 1.2 changes no case) |
+| `make cases` | regenerates `tests/cases/` from the reference model; `python3 model/gen_cases.py --release 1.1 --output DIR` writes release 1.1's cases, which the ECO's copy must equal (releases 1.2 and 1.3 change no case) |
 
 Each flow stage is redone when the content of its inputs changes, not their dates. The thread
 count is part of every stage's stamp and pins each tool's threads. At one thread count two clean
