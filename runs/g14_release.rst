@@ -214,7 +214,8 @@ CI
 --
 
 ``bash .ci/run`` on a fresh clone of c771f9c, with an empty ``HOME``: ``ci: 6 passed, 0 failed``,
-in 846 s.
+in 846 s, and on a fresh clone of the record's commit (2e1e5e6): ``ci: 6 passed, 0 failed``, in
+654 s.
 
 Not checked
 -----------
