@@ -158,9 +158,11 @@ CHECK_SPEF = SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef
     SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef
 CHECK_ENV = FLOW_DIR=$(abspath flow) ODB=$(abspath $(CHECK_ODB))
 CHECK_RUN := openroad -exit -no_splash -threads 2
+CHECK_GDS ?= $(FINAL_GDS)
+ANTENNA_JOBS ?= 4
 MBIST_JOBS ?= 2
 
-.PHONY: gds handoff handoff-chip own-checks layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check scanin-hold-check \
+.PHONY: gds handoff handoff-chip own-checks antenna-strict tm2-wide-space layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check scanin-hold-check \
     hold-buffer-check row-fill-check scan-enable-check scan-enable-cts mode11-equiv static-pins
 
 layer-check:
@@ -239,6 +241,17 @@ MODE11_CONFIG ?= signoff/ovada_mode11.toml
 mode11-equiv:
 	signoff run $(MODE11_CONFIG) -j $(JOBS) --only equiv --out build/signoff/$(basename $(notdir $(MODE11_CONFIG)))
 
+# Antennas on the GDS, with the SRAMs' own metal and gates, by a stricter copy of the kit's deck
+antenna-strict:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/antenna_strict.py $(CHECK_GDS) ovada_chip $(CHECK_DIR)/antenna_strict $(ANTENNA_JOBS)
+	cp $(CHECK_DIR)/antenna_strict/antenna_strict.rpt $(CHECK_DIR)/antenna_strict.rpt
+
+# TopMetal2 space beside wide lines (the kit's recommended rule TM2.bR), which sign-off doesn't show
+tm2-wide-space:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/tm2_wide_space.py $(CHECK_GDS) ovada_chip $(CHECK_DIR)/tm2_wide_space.rpt
+
 hold-buffer-check:
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_ENV) $(CHECK_RUN) scripts/hold_buffers.tcl | tee $(CHECK_DIR)/hold_buffers.rpt
@@ -250,7 +263,8 @@ row-fill-check:
 
 own-checks:
 	status=0; for check in floorplan-check layer-check scan-flush mbist-kit-sim four-state-reset fifo-latency clock-tree-check \
-	    scanin-hold-check scan-enable-check scan-enable-cts mode11-equiv hold-buffer-check row-fill-check; do \
+	    scanin-hold-check scan-enable-check scan-enable-cts mode11-equiv hold-buffer-check row-fill-check antenna-strict \
+	    tm2-wide-space; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; exit $$status
 

@@ -48,5 +48,10 @@ for {set round 1} {1} {incr round} {
     detailed_route -output_drc $::env(RESULTS)/$::env(STAGE_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# Every SRAM input and every gate that an SRAM output drives keeps its diode within reach
+# (macro_diodes.tcl); no cell is added here, so a pin without one stops the stage
+source $::env(FLOW_DIR)/scripts/macro_diodes.tcl
+macro_diode_require $block "after the ECO's route"
+
 check_rows_filled
 write_db $::env(RESULTS)/$::env(STAGE_OUTPUT).odb

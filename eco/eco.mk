@@ -33,7 +33,8 @@ $(eval $(call eco_stamp,fault,$(FLOW_BUILD)/6_final.v eco/find_fault.py eco/find
 $(eval $(call eco_stamp,fifo_error,$(ECO)/7_1_connect.odb $(ECO)/fault_nets.tcl $(STAGE_COMMON) eco/fifo_error.tcl))
 $(eval $(call eco_stamp,rx_reset_nets,$(FLOW_BUILD)/6_final.v eco/find_rx_reset.py eco/find_nets.py))
 $(eval $(call eco_stamp,rx_reset,$(ECO)/7_2_fifo_error.odb $(ECO)/rx_reset_nets.tcl $(STAGE_COMMON) eco/rx_reset.tcl))
-$(eval $(call eco_stamp,antenna,$(ECO)/7_3_rx_reset.odb $(STAGE_COMMON) eco/antenna.tcl))
+$(eval $(call eco_stamp,antenna,$(ECO)/7_3_rx_reset.odb $(STAGE_COMMON) eco/antenna.tcl \
+    flow/scripts/macro_diodes.tcl))
 $(eval $(call eco_stamp,final,$(ECO)/7_4_antenna.odb $(STAGE_COMMON) eco/final.tcl))
 
 # Patched copy
@@ -121,7 +122,7 @@ eco-gds: $(ECO)/7_final.gds
 
 # ECO sign-off: main run, shift workload for power and IR, and every own check on the ECO's
 # database and netlist
-ECO_CHECKS := CHECK_NETLIST=$(ECO)/7_final.v CHECK_ODB=$(ECO)/7_final.odb CHECK_DIR=$(ECO)/checks \
+ECO_CHECKS := CHECK_NETLIST=$(ECO)/7_final.v CHECK_ODB=$(ECO)/7_final.odb CHECK_GDS=$(ECO)/7_final.gds CHECK_DIR=$(ECO)/checks \
     SIGNOFF_OUT=$(ECO_SIGNOFF) FLOORPLAN_ODB=$(ECO)/7_final.odb FLOORPLAN_LOG=$(ECO)/checks/floorplan.log \
     FLOORPLAN_ROUTED=1 MODE11_CONFIG=signoff/ovada_eco_mode11.toml
 signoff-eco: $(ECO)/7_final.gds $(ECO)/7_final.v $(ECO)/1_synth.v $(ECO_SRC)/design.json

@@ -114,7 +114,7 @@ $(eval $(call repair_stage,4_8_mbist_slow,4_7_shift_fast,mbist,slow))
 $(eval $(call repair_stage,4_9_mbist_fast,4_8_mbist_slow,mbist,fast))
 
 $(eval $(call content_stamp,grt,$(FLOW_BUILD)/4_9_mbist_fast.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/scan_groups.tcl \
-    $(FLOW_SCRIPTS)/grt.tcl $(SDC_FILES)))
+    $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/macro_diodes.tcl $(SDC_FILES)))
 $(eval $(call openroad_stage,5_1_grt,grt,grt))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/5_1_grt.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/route.tcl))
 $(eval $(call openroad_stage,5_2_route,route,route))
@@ -147,7 +147,8 @@ $(eval $(call eco_stage,5_9_eco2_fast,5_8_eco2_typ,fast,5_7_eco2_slow))
 $(eval $(call eco_route_stage,5_10_eco2_route,5_9_eco2_fast))
 
 # Antenna repair on the detailed routes, after the last stage that reroutes
-$(eval $(call content_stamp,antenna,$(FLOW_BUILD)/5_10_eco2_route.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/antenna.tcl))
+$(eval $(call content_stamp,antenna,$(FLOW_BUILD)/5_10_eco2_route.odb $(STAGE_COMMON) $(FLOW_SCRIPTS)/antenna.tcl \
+    $(FLOW_SCRIPTS)/macro_diodes.tcl))
 $(FLOW_BUILD)/5_11_antenna.odb: $(FLOW_BUILD)/antenna.hash
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(FLOW_ENV) STAGE_INPUT=5_10_eco2_route STAGE_OUTPUT=5_11_antenna $(OPENROAD_RUN) $(FLOW_SCRIPTS)/antenna.tcl \

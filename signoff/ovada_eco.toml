@@ -1,7 +1,7 @@
-# Ovada-ALPG chip, release 1.3: the released chip after the metal-only ECO that enables a compare
-# only while a pattern runs (release 1.1), keeps a FIFO error raised in the decode cycle of a write
-# of 1 to STATUS bit 4 (release 1.2), and lets the receive FIFO's write pointer run up to its clear
-# during a receive reset (release 1.3).
+# Ovada-ALPG chip, release 1.3.1: the released chip (release 1.0.4) after the metal-only ECO of
+# release 1.3, which enables a compare only while a pattern runs (release 1.1), keeps a FIFO error
+# raised in the decode cycle of a write of 1 to STATUS bit 4 (release 1.2), and lets the receive
+# FIFO's write pointer run up to its clear during a receive reset (release 1.3).
 include = ["signoff/ovada_eco.limits.toml", "signoff/ovada_common.toml"]
 design = "build/eco/src/design.json"
 patience = 4
@@ -27,7 +27,7 @@ gds = "build/eco/7_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 is a metal-only change of the released chip: three spare gates and one spare tie cell are connected and their nets routed"
+reason = "release 1.3.1 is a metal-only change of the released chip: three spare gates and one spare tie cell are connected and their nets routed"
 
 # The ECO's own targets: no cell added, removed, moved or resized
 [[goal]]

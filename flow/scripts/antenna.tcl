@@ -29,12 +29,52 @@ proc diodes_per_net {block} {
 # net12542 with a 480 um Metal2 run into its gate, while its diodes joined the net through a Metal3
 # jog and so never counted on Metal2. A net that needs a diode again is therefore taken off and
 # routed afresh with all its diodes. The rounds are limited, and the stage fails on what is left
-# after the last one.
-set antenna_rounds 6
+# after the last one. With the diodes at the SRAMs' pins, a development build (run E6) left one
+# violation in each of rounds 3 to 6 and took no net off in any of them, so its log does not say
+# whether that was one net or four; the stage now allows ten rounds and names the violating nets
+# of each round.
+set antenna_rounds 10
 set found -1
 remove_fillers
+
+# Diodes at the SRAMs' pins (macro_diodes.tcl)
+# Global routing placed them; a pin that a later timing ECO gave a new net, or whose gate it moved
+# or replaced, gets its diode here, and the nets of the new diodes are routed again.
+source $::env(FLOW_DIR)/scripts/macro_diodes.tcl
+set uncovered [macro_diode_uncovered $block]
+puts "Macro diodes: [llength $uncovered] SRAM pins without a diode within reach after the last route"
+if {[llength $uncovered] > 0} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -start_incremental
+    # The diodes go on free sites, so no other cell moves
+    set nets [macro_diode_add $block $uncovered free]
+    check_placement -verbose
+    set rerouted 0
+    foreach name [lsort -unique $nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    global_connect
+    global_route -end_incremental
+    puts "Macro diodes: nets routed again: $rerouted"
+    detailed_route -output_drc $::env(RESULTS)/$::env(STAGE_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
+}
+macro_diode_require $block "after the last route"
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set before [diodes_per_net $block]
+    tee -quiet -variable messages [list check_antennas -report_violating_nets \
+        -report_file $::env(RESULTS)/$::env(STAGE_OUTPUT)_round$round.rpt]
+    set handle [open $::env(RESULTS)/$::env(STAGE_OUTPUT)_round$round.rpt]
+    set names [lsort -unique [regexp -all -inline -line {^\s*Net:?\s+\S+} [read $handle]]]
+    close $handle
+    puts "Antenna round $round: nets over the rule before repair: [llength $names]\
+        [lrange [lmap name $names {lindex $name end}] 0 19]"
     tee -variable messages {repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10}
     if {![regexp {GRT-0012\] Found (\d+) antenna violations} $messages -> found]} {
         stage_error "repair_antennas gave no count of violations in round $round"
@@ -76,6 +116,7 @@ global_connect
 check_placement -verbose
 check_rows_filled
 
+macro_diode_require $block "in the final database"
 puts "Antenna diodes: [tcl::mathop::+ 0 {*}[dict values [diodes_per_net $block]]]"
 
 write_db $::env(RESULTS)/$::env(STAGE_OUTPUT).odb

@@ -191,6 +191,42 @@ foreach mode {func mbist capture shift} {
                 dict set drivers [get_full_name $driver] [get_full_name $net]
             }
         }
+
+        # SRAM outputs near their capacitance limit
+        # An SRAM output drives a long net at its 64 fF limit (slow corner) on some fail-map pins,
+        # and the detailed route after the last round, the antenna diodes' routes and sign-off's
+        # extraction can each add a little. An output over sram_cap_share of its limit on the
+        # extracted routes gets a buffer beside it, as an over-limit driver does below, so that it
+        # drives only the short net into that buffer. In a development build without this, one
+        # output read 65.12 fF at sign-off.
+        set sram_cap_share 0.85
+        set near_outputs 0
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+                set net_name [[$iterm getNet] getName]
+                tee -quiet -variable report [list report_check_types -max_capacitance -net $net_name -max_count 1000 \
+                    -digits 4 -no_line_splits]
+                set cap ""
+                foreach line [split $report "\n"] {
+                    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> name limit load] \
+                        && $name eq $pin_name} {
+                        set cap $load
+                    }
+                }
+                if {$cap eq ""} {
+                    stage_error "no capacitance check for the SRAM output $pin_name"
+                }
+                if {$cap > $sram_cap_share * $limit} {
+                    dict set drivers $pin_name $net_name
+                    puts [format "SRAM output %s at %.4f pF, limit %.4f pF" $pin_name $cap $limit]
+                    incr near_outputs
+                }
+            }
+        }
+        puts "SRAM outputs over [format %.0f [expr {100 * $sram_cap_share}]]% of their capacitance limit: $near_outputs"
         puts "Drivers to strengthen: [dict size $drivers]"
 
         # Stronger drivers

@@ -8,6 +8,19 @@ read_constraints func
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 
+# Antenna diodes at the SRAMs' pins (macro_diodes.tcl), placed and legalized before the routes are
+# drawn so that every route into an SRAM input or out of an SRAM output reaches its diode; they are
+# then FIRM, so that the later stages' legalization leaves them where they are
+source $::env(FLOW_DIR)/scripts/macro_diodes.tcl
+set block [ord::get_db_block]
+set added [macro_diode_add $block [macro_diode_uncovered $block] legalize]
+puts "Macro diodes added before global routing: nets [llength $added]"
+detailed_placement
+check_placement -verbose
+macro_diode_fix $block
+global_connect
+macro_diode_require $block "before global routing"
+
 # Layers and capacity
 # Signals stay on Metal2 to Metal5 and clocks on Metal4 and Metal5. Metal2 is held back most,
 # because it carries the pin escapes of every cell row and crowding it slows detailed routing.

@@ -24,9 +24,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # a segment carries at most 10 mA towards its midpoint, falling to zero there, so its drop is
 # I * R / 2. A 15 um TopMetal2 side (0.0145 ohm/sq) gives 0.0145 * 725 / 15 = 0.70 ohm and 3.5 mV,
 # and the TopMetal1 sides (0.021 ohm/sq) 5.1 mV, against 19 mV for the whole drop. Two 15 um rings
-# with 4 um between them and 2 um from the core fill 36 um of the 40 um between core and pads.
+# with 5 um between them and 2 um from the core fill 37 um of the 40 um between core and pads. The
+# north and south sides are TopMetal2, where lines wider than 5 um that run side by side for more
+# than 50 um need 5 um of space (the kit's rule TM2.bR); the pads' own TopMetal2 ends 47.5 um
+# inside their core edge.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 4.0 -core_offsets 2.0
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 5.0 -core_offsets 2.0
 
 # Standard-cell rails and straps
 # Metal5 runs along the Metal1 rails, so each Metal5 strap lies exactly over a rail of its own net.
