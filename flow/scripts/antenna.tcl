@@ -20,6 +20,68 @@ proc diodes_per_net {block} {
     return $count
 }
 
+# Buffers whose input still breaks the rule after two rounds of diodes
+# In development build E8 a 435 um net down the channel between bitmaps 2 and 3 reached a
+# sg13g2_buf_2 input with a Metal2 ratio of 385 in every round: each round's diode joined the net
+# through Metal3, and the router drew the same Metal2 run again. Such a buffer becomes the next size
+# up to sg13g2_buf_8 (0.7254 um2 of gate, against 0.2132 for sg13g2_buf_2) or sg13g2_buf_16, which
+# divides the ratio by its gate area; detailed placement moves it alone, every other cell locked,
+# and the nets of its pins are routed again. Returns the nets taken off.
+set upsize_for_antenna {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 \
+    sg13g2_buf_8 sg13g2_buf_16}
+proc resize_for_antenna {block report round} {
+    global upsize_for_antenna
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set resized {}
+    foreach {line name master} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/\S+\s+\((\S+)\)} $text] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            stage_error "no instance $name of the antenna report"
+        }
+        if {![dict exists $upsize_for_antenna $master] || [lsearch -exact $resized $inst] >= 0} {
+            puts "Antenna round $round: $name ($master) left to the diodes"
+            continue
+        }
+        set new [dict get $upsize_for_antenna $master]
+        $inst swapMaster [[ord::get_db] findMaster $new]
+        puts "Antenna round $round: $name resized from $master to $new"
+        lappend resized $inst
+    }
+    if {[llength $resized] == 0} {
+        return {}
+    }
+    set held [dict create]
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $resized $inst] >= 0 || ![[$inst getMaster] isCore]} continue
+        dict set held [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    foreach inst $resized {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    dict for {name status} $held {
+        [$block findInst $name] setPlacementStatus $status
+    }
+    check_placement -verbose
+    set nets {}
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [$net getName]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
+    global_connect
+    return [lsort -unique $nets]
+}
+
 # Diodes and rerouting, round by round until none is needed
 # Each round ends on the router's own count (GRT-0012), since repair_antennas returns true even
 # after a check that found nothing. The fillers come out once, because the diodes need free sites
@@ -29,12 +91,14 @@ proc diodes_per_net {block} {
 # net12542 with a 480 um Metal2 run into its gate, while its diodes joined the net through a Metal3
 # jog and so never counted on Metal2. A net that needs a diode again is therefore taken off and
 # routed afresh with all its diodes. The rounds are limited, and the stage fails on what is left
-# after the last one. With the diodes at the SRAMs' pins, a development build (run E6) left one
-# violation in each of rounds 3 to 6 and took no net off in any of them, so its log does not say
-# whether that was one net or four; the stage now allows ten rounds and names the violating nets
-# of each round.
+# after the last one. With the diodes at the SRAMs' pins, development builds E6 and E7 left
+# net13113 over the rule from round 1 on and took it off in no round, since its diode count did
+# not change after the first repair. A net that still breaks the rule at the start of a later
+# round is therefore taken off too. The stage allows ten rounds and names each round's violating
+# nets.
 set antenna_rounds 10
 set found -1
+set clean 0
 remove_fillers
 
 # Diodes at the SRAMs' pins (macro_diodes.tcl)
@@ -71,36 +135,60 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     tee -quiet -variable messages [list check_antennas -report_violating_nets \
         -report_file $::env(RESULTS)/$::env(STAGE_OUTPUT)_round$round.rpt]
     set handle [open $::env(RESULTS)/$::env(STAGE_OUTPUT)_round$round.rpt]
-    set names [lsort -unique [regexp -all -inline -line {^\s*Net:?\s+\S+} [read $handle]]]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*Net:?\s+(\S+)} [read $handle]] {
+        lappend names $name
+    }
     close $handle
-    puts "Antenna round $round: nets over the rule before repair: [llength $names]\
-        [lrange [lmap name $names {lindex $name end}] 0 19]"
+    set names [lsort -unique $names]
+    puts "Antenna round $round: nets over the rule before repair: [llength $names] [lrange $names 0 19]"
+    set resized_nets {}
+    if {$round > 2 && [llength $names] > 0} {
+        set resized_nets [resize_for_antenna $block $::env(RESULTS)/$::env(STAGE_OUTPUT)_round$round.rpt $round]
+    }
     tee -variable messages {repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10}
     if {![regexp {GRT-0012\] Found (\d+) antenna violations} $messages -> found]} {
         stage_error "repair_antennas gave no count of violations in round $round"
     }
     puts "Antenna round $round: $found violations"
-    if {$found == 0} {
+    if {$found == 0 && [llength $resized_nets] == 0} {
+        set clean 1
         break
     }
     check_placement -verbose
 
-    set rerouted 0
+    # Taken off: each net that got a diode in this round and had one before, and from the second
+    # round on each net that broke the rule at the round's start, since an earlier round's repair
+    # left it so
+    set off {}
     dict for {name diodes} [diodes_per_net $block] {
-        if {![dict exists $before $name] || [dict get $before $name] == $diodes} continue
-        set wire [[$block findNet $name] getWire]
+        if {[dict exists $before $name] && [dict get $before $name] != $diodes} {
+            lappend off $name
+        }
+    }
+    if {$round > 1} {
+        lappend off {*}$names
+    }
+    set rerouted 0
+    foreach name [lsort -unique $off] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            stage_error "no net $name of the antenna report"
+        }
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr rerouted
         }
     }
-    puts "Antenna round $round: nets with diodes from an earlier round taken off for a new route: $rerouted"
+    puts "Antenna round $round: nets with diodes from an earlier round taken off for a new route: $rerouted\
+        [lrange [lsort -unique $off] 0 19]"
     detailed_route -output_drc $::env(RESULTS)/$::env(STAGE_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # Violations after the last round
-# Only a round that found nothing has checked the route it leaves.
-if {$found != 0} {
+# Only a round that found nothing and resized nothing has checked the route it leaves.
+if {!$clean} {
     tee -variable messages [list check_antennas -report_file $::env(RESULTS)/$::env(STAGE_OUTPUT).rpt]
     if {![regexp {Found (\d+) net violations} $messages -> violations]} {
         stage_error "check_antennas gave no count of violating nets"
