@@ -26,7 +26,9 @@ proc diodes_per_net {block} {
 # through Metal3, and the router drew the same Metal2 run again. Such a buffer becomes the next size
 # up to sg13g2_buf_8 (0.7254 um2 of gate, against 0.2132 for sg13g2_buf_2) or sg13g2_buf_16, which
 # divides the ratio by its gate area; detailed placement moves it alone, every other cell locked,
-# and the nets of its pins are routed again. Returns the nets taken off.
+# and the nets of its pins get new global routes and are routed again. In run G15 this ran without
+# the new global routes, and the router left the moved buffer's output net open (sign-off's
+# routing check). Returns the nets taken off.
 set upsize_for_antenna {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 \
     sg13g2_buf_8 sg13g2_buf_16}
 proc resize_for_antenna {block report round} {
@@ -35,6 +37,7 @@ proc resize_for_antenna {block report round} {
     set text [read $handle]
     close $handle
     set resized {}
+    set masters {}
     foreach {line name master} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/\S+\s+\((\S+)\)} $text] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
@@ -44,13 +47,22 @@ proc resize_for_antenna {block report round} {
             puts "Antenna round $round: $name ($master) left to the diodes"
             continue
         }
-        set new [dict get $upsize_for_antenna $master]
-        $inst swapMaster [[ord::get_db] findMaster $new]
-        puts "Antenna round $round: $name resized from $master to $new"
         lappend resized $inst
+        lappend masters $master
     }
     if {[llength $resized] == 0} {
         return {}
+    }
+    # The moved cell's nets get new global routes, so that the detailed router reaches its pins
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -start_incremental
+    foreach inst $resized master $masters {
+        set new [dict get $upsize_for_antenna $master]
+        $inst swapMaster [[ord::get_db] findMaster $new]
+        puts "Antenna round $round: [$inst getName] resized from $master to $new"
     }
     set held [dict create]
     foreach inst [$block getInsts] {
@@ -79,6 +91,7 @@ proc resize_for_antenna {block report round} {
         }
     }
     global_connect
+    global_route -end_incremental
     return [lsort -unique $nets]
 }
 
