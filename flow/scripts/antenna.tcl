@@ -20,79 +20,73 @@ proc diodes_per_net {block} {
     return $count
 }
 
-# Buffers whose input still breaks the rule after two rounds of diodes
+# Inputs that still break the rule after two rounds of diodes
 # In development build E8 a 435 um net down the channel between bitmaps 2 and 3 reached a
 # sg13g2_buf_2 input with a Metal2 ratio of 385 in every round: each round's diode joined the net
-# through Metal3, and the router drew the same Metal2 run again. Such a buffer becomes the next size
-# up to sg13g2_buf_8 (0.7254 um2 of gate, against 0.2132 for sg13g2_buf_2) or sg13g2_buf_16, which
-# divides the ratio by its gate area; detailed placement moves it alone, every other cell locked,
-# and the nets of its pins get new global routes and are routed again. In run G15 this ran without
-# the new global routes, and the router left the moved buffer's output net open (sign-off's
-# routing check). Returns the nets taken off.
-set upsize_for_antenna {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 \
-    sg13g2_buf_8 sg13g2_buf_16}
-proc resize_for_antenna {block report round} {
-    global upsize_for_antenna
+# through Metal3, and the router drew the same Metal2 run again. Such an input gets a sg13g2_buf_8
+# of its own in front of it, on the free site nearest to it, so that the long net ends on the new
+# buffer's input, whose gate (0.7254 um2, against 0.2132 for sg13g2_buf_2) divides the ratio; the
+# nets get new global routes and are routed again, and no other cell moves. Run G15 sized the
+# buffer itself up in place and moved it, and the detailed router, whose pin access in this session
+# still had the old cell, left its output net open (sign-off's routing check); a new cell is routed
+# as the diodes are. Returns the nets taken off.
+set antenna_buffer_master sg13g2_buf_8
+proc buffer_for_antenna {block report round} {
+    global antenna_buffer_master
     set handle [open $report]
     set text [read $handle]
     close $handle
-    set resized {}
-    set masters {}
-    foreach {line name master} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/\S+\s+\((\S+)\)} $text] {
+    set pins {}
+    foreach {line name pin} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/(\S+)\s+\(\S+\)} $text] {
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            stage_error "no instance $name of the antenna report"
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
+            stage_error "no pin $name/$pin of the antenna report"
         }
-        if {![dict exists $upsize_for_antenna $master] || [lsearch -exact $resized $inst] >= 0} {
-            puts "Antenna round $round: $name ($master) left to the diodes"
-            continue
+        if {[lsearch -exact $pins $iterm] < 0} {
+            lappend pins $iterm
         }
-        lappend resized $inst
-        lappend masters $master
     }
-    if {[llength $resized] == 0} {
+    if {[llength $pins] == 0} {
         return {}
     }
-    # The moved cell's nets get new global routes, so that the detailed router reaches its pins
+    set master [[ord::get_db] findMaster $antenna_buffer_master]
+    set next 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^antenna_buffer_(\d+)$} [$inst getName] -> number] && $number >= $next} {
+            set next [expr {$number + 1}]
+        }
+    }
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
     global_route -start_incremental
-    foreach inst $resized master $masters {
-        set new [dict get $upsize_for_antenna $master]
-        $inst swapMaster [[ord::get_db] findMaster $new]
-        puts "Antenna round $round: [$inst getName] resized from $master to $new"
-    }
-    set held [dict create]
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $resized $inst] >= 0 || ![[$inst getMaster] isCore]} continue
-        dict set held [$inst getName] [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-    foreach inst $resized {
-        $inst setPlacementStatus PLACED
-    }
-    detailed_placement
-    dict for {name status} $held {
-        [$block findInst $name] setPlacementStatus $status
-    }
-    check_placement -verbose
+    set rows [macro_diode_row_map $block]
     set nets {}
-    foreach inst $resized {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend nets [$net getName]
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
+    foreach iterm $pins {
+        set net [$iterm getNet]
+        set name antenna_buffer_$next
+        incr next
+        set buffer [odb::dbInst_create $block $master $name]
+        lassign [macro_diode_center $iterm] x y
+        if {[macro_diode_place $block rows $buffer $x $y 30.0] < 0} {
+            stage_error "no free site within 30 um of [macro_diode_pin_name $iterm] for $name"
         }
+        set new_net [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $new_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "Antenna round $round: [macro_diode_pin_name $iterm] takes [$net getName] through $name ($antenna_buffer_master)"
+        lappend nets [$net getName] [$new_net getName]
     }
     global_connect
+    check_placement -verbose
     global_route -end_incremental
-    return [lsort -unique $nets]
+    return $nets
 }
 
 # Diodes and rerouting, round by round until none is needed
@@ -157,7 +151,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     puts "Antenna round $round: nets over the rule before repair: [llength $names] [lrange $names 0 19]"
     set resized_nets {}
     if {$round > 2 && [llength $names] > 0} {
-        set resized_nets [resize_for_antenna $block $::env(RESULTS)/$::env(STAGE_OUTPUT)_round$round.rpt $round]
+        set resized_nets [buffer_for_antenna $block $::env(RESULTS)/$::env(STAGE_OUTPUT)_round$round.rpt $round]
     }
     tee -variable messages {repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10}
     if {![regexp {GRT-0012\] Found (\d+) antenna violations} $messages -> found]} {
@@ -200,7 +194,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 }
 
 # Violations after the last round
-# Only a round that found nothing and resized nothing has checked the route it leaves.
+# Only a round that found nothing and added no buffer has checked the route it leaves.
 if {!$clean} {
     tee -variable messages [list check_antennas -report_file $::env(RESULTS)/$::env(STAGE_OUTPUT).rpt]
     if {![regexp {Found (\d+) net violations} $messages -> violations]} {
