@@ -1120,6 +1120,51 @@ from a signal pad to its bond pad, which the pad ring draws on TopMetal2. The fl
 holds every routed net to this rule (core nets up to Metal5, pad nets up to TopMetal2) and also
 fails when the flow's settings let signals above Metal5.
 
+Antenna diodes at the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's antenna check is OpenROAD's ``check_antennas``, which judges the routes by the
+technology LEF's rule and sees of an SRAM only what the SRAM's LEF states. The kit's antenna deck,
+run on the GDS with the SRAMs' own metal and gates, counts a net as protected once any diode or
+driver joins it, on whatever layer. A stricter copy of that deck, which
+``scripts/antenna_strict.py`` writes from the kit's at run time, counts each layer's ratio until a
+diode of more than 0.16 um² (a driver's diffusion counts) joins the gate through that layer or
+the layers below. On release 1.0.3's GDS (run B2) it marks three SRAM inputs over the ratio
+of 220 that may stand against the deck's 200: ``B_ADDR[8]`` (271.8) and ``A_ADDR[6]`` (263.2)
+of bitmap 2 and ``B_BIST_ADDR[0]`` of bitmap 0 (247.2), from Metal2 up, and five more inputs
+between 200 and 220 (four of SRAMs, one of a NAND2); the deck marks each input at two gate
+polygons. Nearly all of each ratio is Metal2 (270.9 of 271.8 on the worst), which joins the gate
+to no driver or diode through that layer or the layers below.
+
+Which nets break the rule depends on the route, so the flow protects every pin at the SRAMs'
+edges rather than the nets that fail (``flow/scripts/macro_diodes.tcl``). Each SRAM input, and each
+cell input that an SRAM output drives, gets an ``sg13g2_antennanp`` of its own, joined to its net:
+2,952 pins (2,456 SRAM inputs and 496 gates). The global routing stage puts them before the first
+route, an input's diode across the 20 um halo from its pin and a gate's beside its cell, legalizes
+them with the rest and then makes them FIRM, so that the later stages' legalization leaves them in
+place. The timing rounds insert buffers at SRAM pins and move or replace gates, so the antenna
+stage gives a new diode, on the nearest free site, to every pin that no longer has one within
+reach (80 um from an SRAM input, 30 um from a gate) and routes those nets again. Each of the two
+stages, and the ECO's antenna stage, which may add no cell, stops on a pin without a diode within
+reach. The own checks run the strict deck on the final GDS of the released chip and of the ECO
+(``make antenna-strict``), and fail on a ratio over 220 or on a marker of any other antenna rule.
+
+The antenna stage's rounds of ``repair_antennas`` and detailed routing then mend the rest, as
+before, in up to ten rounds. A net that still breaks the rule at the start of a later round is
+routed afresh with its diodes, and an input that still breaks it after two rounds gets a
+``sg13g2_buf_8`` of its own in front of it, on the free site nearest to it: the long net then ends
+on the new buffer's input, whose gate divides the ratio (0.7254 um² against 0.2132 for a
+``sg13g2_buf_2``), and no other cell moves. In development builds E6 to E8 a 435 um net down the
+channel between bitmaps 2 and 3 reached a ``sg13g2_buf_2`` input with a Metal2 ratio of 385 in
+every round, since each new diode joined it through Metal3. Sizing that buffer up in place left
+its output net open in runs G15 and G16 (run record G17).
+
+The diodes beside the gates add 1.1 fF each to the SRAM outputs' nets, some of which already ran
+near the outputs' 64 fF limit at the slow corner. In the first development build with the diodes
+(run E5) one output read 65.12 fF at sign-off. The slow session of each timing round therefore
+buffers every SRAM output that reads over 85% of its limit on the extracted routes, as it buffers
+an over-limit driver: a ``sg13g2_buf_8`` beside the pin takes the long net.
+
 Timing budgets
 --------------
 
@@ -1335,8 +1380,12 @@ of ring on average, a segment carries at most 10 mA towards its midpoint, fallin
 so its drop is I x R / 2. Half a segment of TopMetal2 (725 um, 48 squares, 0.70 ohm) then drops
 about 3.5 mV, and of TopMetal1 about 5.1 mV. That is more than the ring's line in the budget
 above, and the sign-off IR check, which feeds the grid from the pad pins, measures the whole
-path. The VDD ring is the outer one. The two rings stand 4 um apart and 2 um from the
-core, which takes 36 um of the 40 um margin.
+path. The VDD ring is the outer one. The two rings stand 5 um apart and 2 um from the
+core, which takes 37 um of the 40 um margin. On TopMetal2, lines wider than 5 um that run side
+by side for more than 50 um need 5 um of space (the kit's recommended rule TM2.bR), and the
+north and south sides run side by side for about 1,900 um; the rings stood 4 um apart up to
+release 1.0.3. The pads' own TopMetal2 ends 47.5 um inside their core edge, so the outer ring,
+now 3 um from the pads, stays clear of it.
 
 Each core supply pad joins its ring through a strap of its own. A VDD strap takes the pad's
 TopMetal2 pin and a VSS strap its TopMetal1 pin, since the pad's VSS rail lies on TopMetal1 only.
@@ -1776,3 +1825,22 @@ nothing to repair. With sign-off's parasitics at the slow corner, the paths thro
 ns at the fast corner (both unchanged), and the worst slack of the chip is unchanged (``make
 eco-paths``, run G14). Sign-off's ``frozen`` check found no cell added, removed, moved or
 resized.
+
+Releases 1.0.4 and 1.3.1
+------------------------
+
+Release 1.0.4 changes the layout alone, in two places that the kit's rules judge and sign-off
+does not show. Every SRAM input and every gate that an SRAM output drives gets a diode of its
+own, the SRAM outputs that the diodes' load brings near their capacitance limit are buffered
+at the pin, and an input that two rounds of diodes leave over the rule gets a buffer of its own
+(Antenna diodes at the SRAMs). The core rings stand 5 um apart, as the kit's rule
+TM2.bR wants beside their 15 um TopMetal2 sides (Core ring and pad connections). The RTL, the
+testbench and the constraints are release 1.0.3's. Release 1.3.1 is release 1.3's ECO, whose
+patches and stages are unchanged, on release 1.0.4's final database; the ECO's antenna stage
+checks that every SRAM pin keeps its diode, since it may add none.
+
+The own checks of both layouts now include the strict antenna deck on the GDS (``make
+antenna-strict``) and TopMetal2's space beside wide lines (``make tm2-wide-space``). On a rebuild
+of release 1.0.3 and release 1.3 (run B2, whose six final files have G14's hashes) the first
+fails on release 1.0.3's GDS with three SRAM inputs over 220 (it was not run on release 1.3's),
+and the second fails on both GDS files with two places, the north and south ring sides.

@@ -210,3 +210,11 @@ write, and ``test=late_latency`` caught it. The receive FIFO's own testbench (``
 fifo-crossing``) is not a sign-off bench, so sign-off's mutants do not run it. It fails on the
 FIFO without release 1.3's change (run record G14, Cause and fix). The released chip's draw in
 G14 gave G13's mutants and verdicts.
+
+Releases 1.0.4 and 1.3.1
+------------------------
+
+Run G17 changed no RTL and no testbench. The released chip's draw and the ECO's draw gave G14's
+figures: 30 of 30 over all modules and 19 of 20 in control logic (``mutants_percent`` 100,
+``control_mutants_percent`` 95), with the same survivor, ``u_core.u_ring.new_request`` stuck at 1
+in the logic of ``req_wdata`` (``rtl/register_ring.v`` line 175).

@@ -2,7 +2,7 @@ Runs
 ====
 
 Mutant runs are recorded in `Mutants <mutants.rst>`_. ``signoff.csv`` holds the main figures
-of run G14 (rows ``ovada``, release 1.0.3, and ``ovada_eco``, release 1.3), written by ``make signoff``
+of run G17 (rows ``ovada``, release 1.0.4, and ``ovada_eco``, release 1.3.1), written by ``make signoff``
 (``signoff run --record``), against which later runs are compared. The ECO runs route only the
 touched nets with an incremental global route, whose overflow is not reported.
 
@@ -486,3 +486,66 @@ all three corners. Overflow is global routing's, DRC the kit's deck on the final
      - 0
      - 55.9%, 31,455 cells
      - `Releases 1.0.3 and 1.3 <g14_release.rst>`_
+   * - B2 (rebuild of releases 1.0.3 and 1.3)
+     - 75788e5
+     - GDS and ECO GDS; six final files equal to G14's; strict antenna deck and TopMetal2 space
+       beside wide lines on the GDS
+     - not signed off
+     - 
+     - 
+     - 
+     - strict antenna deck: 3 SRAM inputs over 220; TM2.bR: 2 places
+     - 31,455 cells
+     - `Releases 1.0.4 and 1.3.1 <g17_release.rst>`_
+   * - E5 to E8 (diodes at the SRAM pins)
+     - working checkout, on the way to d81d125
+     - E5: GDS, strict antenna deck (no marker), sign-off's slack, electrical and antenna (one SRAM
+       output 65.12 fF); E6 to E8: antenna stage stopped with one net over the rule
+     - 0.13 (E5)
+     - 
+     - 0.01 (E5, capture fast)
+     - 
+     - 
+     - 
+     - `Releases 1.0.4 and 1.3.1 <g17_release.rst>`_
+   * - E9 (antenna stage of d81d125)
+     - d81d125, from E6's ``5_10_eco2_route``
+     - antenna and final stages; sign-off's slack, electrical and antenna
+     - 0.15
+     - 0.0
+     - 0.04
+     - 
+     - 
+     - 
+     - `Releases 1.0.4 and 1.3.1 <g17_release.rst>`_
+   * - E10 (antenna stage of 2532741)
+     - 2532741, from G15's ``5_10_eco2_route``
+     - antenna and final stages; sign-off's routing, parasitics, slack, electrical and antenna
+     - 0.15
+     - 0.0
+     - 0.04
+     - 
+     - 
+     - 
+     - `Releases 1.0.4 and 1.3.1 <g17_release.rst>`_
+   * - G15, G16 (releases 1.0.4 and 1.3.1, not released)
+     - d81d125, 58a9450
+     - G15: GDS and ECO GDS, first part of both sign-offs (one net open); G16: GDS, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34,605 cells
+     - `Releases 1.0.4 and 1.3.1 <g17_release.rst>`_
+   * - G17 (releases 1.0.4 and 1.3.1)
+     - 2532741, seeded with G15's stages up to ``5_10_eco2_route``
+     - GDS and ECO GDS, both sign-offs, own checks (the strict antenna deck by hand, see record),
+       hand-off, release
+     - 0.15 / 0.15
+     - 0.0 / 0.0
+     - 0.04 / 0.05
+     - 
+     - 0
+     - 56.3%, 34,606 cells
+     - `Releases 1.0.4 and 1.3.1 <g17_release.rst>`_

@@ -112,6 +112,9 @@ def main():
         print(__doc__)
         sys.exit(2)
     gds, top, out_dir, threads = sys.argv[1:5]
+    # KLayout takes a relative report path from the input's folder, so every path is made absolute
+    gds = os.path.abspath(gds)
+    out_dir = os.path.abspath(out_dir)
     timeout = int(sys.argv[5]) if len(sys.argv) == 6 else 7200
     os.makedirs(out_dir, exist_ok=True)
     report_path = os.path.join(out_dir, "antenna_strict.rpt")

@@ -5,27 +5,33 @@ cycle of its 100 MHz core clock it sends one test vector (20-bit address, 16-bit
 strobes and a forwarded clock) to the device under test, compares the data that comes back
 against what it expected, and records fails in a bitmap and in row and column fail counters for
 redundancy analysis. A serial register ring configures it. The chip is built flat with its pad
-ring: 89 pads, ten SRAMs, 31,455 standard cells in the routed chip of run G14, and
+ring: 89 pads, ten SRAMs, 34,606 standard cells in the routed chip of run G17, and
 staggered-clock full scan in four groups of four chains.
 
 ![Routed chip](runs/layout.png)
 
-The picture is the routed chip of run G14, release 1.0.3 (2.81 mm die): fail bitmaps on the south
+The picture is the routed chip of run G17, release 1.0.4 (2.81 mm die): fail bitmaps on the south
 edge east of the analog keep-out, counters above them, the descriptor and scramble tables in the
 top row, the topology table and the delay line in the east strip.
 
-**Status: signed off.** Releases 1.0.3 and 1.3 are run G14, built from a clean clone of commit
-c771f9c: `make signoff JOBS=8` gave SIGNOFF PASS for the released chip and for its ECO in all four
-modes at three corners, every own check passed on both, `make handoff JOBS=8` passed, and both
-`--release` runs gave SIGNOFF PASS. A second build of the same stage inputs (run E4) gave every
-file equal, byte for byte (hashes under Releases). Release 1.0.3 times `scan_en` in capture and
-ignores it outside scan mode. Release 1.3 is release 1.0.3 after one metal-only ECO with three
-functional changes: release 1.1's, which enables a compare only while a pattern runs, release
-1.2's, which keeps a FIFO error raised in the decode cycle of a write of 1 to `STATUS` bit 4, and
-its own, which keeps a receive reset from setting a FIFO error when the core takes the receive
-side's clear one edge after its write pointer. Releases 1.0.3 to 1.2 can set the error so after
-12 to 20 ns of late `clk_rx` phase movement. One mutant still survives the testbench of both
-releases (see Targets), within the mutant bars. The runs are in [runs/table.rst](runs/table.rst).
+**Status: signed off.** Releases 1.0.4 and 1.3.1 are run G17, built in a clean clone of commit
+2532741 seeded with the flow stages up to global and detailed routing of run G15 (a clean build
+of d81d125, whose stage inputs up to there are the same): `make signoff JOBS=8` gave SIGNOFF
+PASS for the released chip and for its ECO in all four modes at three corners, `make handoff
+JOBS=8` passed, and both `--release` runs gave SIGNOFF PASS. Every own check passed on both
+layouts but the strict antenna deck, which could not write its report there (a relative path,
+fixed in the next commit) and so failed, and `make signoff` exited 1; the fixed script, run on
+G17's two GDS files, passed on both, with one input standing at a ratio of 200.7 (Metal4 and up). TopMetal2's space beside wide lines passed on both. Release 1.0.4 is release 1.0.3 with a diode at every SRAM
+pin and 5 um between the TopMetal2 ring sides, two faults of release 1.0.3's layout that the
+kit's rules show and sign-off does not (Known issues); its RTL, testbench and constraints are
+release 1.0.3's, which times `scan_en` in capture and ignores it outside scan mode. Release 1.3.1 is release 1.3's metal-only ECO, unchanged, on release
+1.0.4's database, with three functional changes: release 1.1's, which enables a compare only
+while a pattern runs, release 1.2's, which keeps a FIFO error raised in the decode cycle of a
+write of 1 to `STATUS` bit 4, and release 1.3's, which keeps a receive reset from setting a FIFO
+error when the core takes the receive side's clear one edge after its write pointer. Releases
+1.0.3 to 1.2 and 1.0.4 can set the error so after 12 to 20 ns of late `clk_rx` phase movement.
+One mutant still survives the testbench of both releases (see Targets), within the mutant bars.
+The runs are in [runs/table.rst](runs/table.rst).
 
 ## RTL freeze
 
@@ -45,41 +51,71 @@ the 200 x 200 um keep-out.
 
 ## Targets and results
 
-Figures of releases 1.0.3 and 1.3 come from run G14 (`make signoff JOBS=8` and `make handoff
-JOBS=8` at commit c771f9c). Timing is sign-off's, with extracted parasitics and 5% derates. The
+Figures of releases 1.0.4 and 1.3.1 come from run G17 (`make signoff JOBS=8` and `make handoff
+JOBS=8` at commit 2532741). Timing is sign-off's, with extracted parasitics and 5% derates. The
 figures of earlier releases are in their run records.
 
-| Target | Limit | Release 1.0.3 (G14) | Release 1.3 (G14) |
+| Target | Limit | Release 1.0.4 (G17) | Release 1.3.1 (G17) |
 |---|---|---|---|
 | Throughput | 1 vector and 1 fail-map update per cycle | 1 and 1 (workload run, RTL and both netlists) | 1 and 1 (workload run, patched RTL and both netlists) |
-| Setup, slow corner, 0.3 ns uncertainty | 10 ns | func 0.162 ns, mbist 0.162 ns, shift 0.129 ns, capture 0.162 ns; typical and fast corners met | func 0.162 ns, mbist 0.162 ns, shift 0.129 ns, capture 0.162 ns |
-| Hold, every mode, slow and fast corners | 0 ns | met, 0.046 ns at worst (fast); per-mode reports from `make handoff` equal sign-off's to 0.1 ps | met, 0.046 ns at worst; the hand-off reports equal sign-off's to 0.1 ps |
+| Setup, slow corner, 0.3 ns uncertainty | 10 ns | func 0.146 ns, mbist 0.146 ns, shift 0.280 ns, capture 0.146 ns; typical and fast corners met | func 0.146 ns, mbist 0.146 ns, shift 0.280 ns, capture 0.146 ns |
+| Hold, every mode, slow and fast corners | 0 ns | met, 0.040 ns at worst (func and mbist, fast); per-mode reports from `make handoff` equal sign-off's to 0.1 ps | met, 0.040 ns at worst; the hand-off reports equal sign-off's to 0.1 ps |
 | Signal pins against their clocks, each port with its bond pad | 4.5 ns, ring 20 ns | met in every mode and corner; in capture `pat_data` and the chain heads to the 40 ns cycle after capture | met in every mode and corner |
-| Static pins, 5 ns against `clk_core` | the specification's pin rules | `scan_en`: timed in capture at every corner, setup 0.381 ns (slow), hold 0.077 ns (fast); reaches nothing in func and mbist; held high in shift. `test_mode`: held in every mode, since it changes only in reset (freed in func and capture: setup -2.417 ns, func, and -0.863 ns, capture; hold -1.621 ns; slow corner). Resets: bounded to 15 ns in func and mbist, at least 7.69 ns to spare (slow); held high in shift and capture (`make static-pins`) | the same in every sign-off mode; with `test_mode` freed in func, `test_mode[1]` setup -1.948 ns in place of -2.417 ns (slow), since the FIFO's write side no longer sees the reset select (`make static-pins` on the ECO's database) |
+| Static pins, 5 ns against `clk_core` | the specification's pin rules | `scan_en`: timed in capture at every corner, setup 0.485 ns (slow), hold 0.063 ns (fast); reaches nothing in func and mbist; held high in shift. `test_mode`: held in every mode, since it changes only in reset (freed in func and capture: setup -2.207 ns, func, and -0.855 ns, capture; hold -1.651 ns; slow corner). Resets: bounded to 15 ns in func and mbist, at least 7.59 ns to spare (slow); held high in shift and capture (`make static-pins`) | the same in every sign-off mode; with `test_mode` freed in func, `test_mode[1]` setup -1.835 ns in place of -2.207 ns (slow), since the FIFO's write side no longer sees the reset select (`make static-pins` on the ECO's database) |
 | `scan_en` ignored outside scan mode | modes 00, 01 and 11 | equivalence with `scan_en` free in 00 and 01 (sign-off) and in 01 and 11 (`make mode11-equiv`) | the same on the ECO's netlists |
-| Insertion delay | 3.5 ns | 2.913 ns slow, 1.346 ns fast, in every mode (own report) | the same (own report) |
-| Skew per domain and shift group | 0.6 ns | func domain 0.471 ns; shift groups at most 0.428 ns; capture 0.471 ns, at the slow corner (own report) | the same (own report) |
-| Hold buffers | under 8% of cell area, every mode | 585 buffers, 1.53% (own report, scan delay cells counted) | the same |
-| Static IR drop, functional (march against a DUT failing every read) | 2% at 1.25 times the workload power | 0.435% (5.22 mV, VDD) at 1.25 times; sign-off 0.348% at the workload power (hand-off IR report) | 0.435% (5.22 mV, VDD); sign-off 0.348% |
-| Static IR drop, shift (random fill) | as above | 0.315% (3.78 mV, VDD) at 1.25 times; sign-off 0.252% at the workload power (hand-off IR report) | 0.315% (3.78 mV, VDD); sign-off 0.252% |
-| Power | | 129.5 mW (pads 86.2 mW) over the functional march, 74.9 mW (pads 49.8 mW) over a full shift load | 129.5 mW and 74.9 mW |
+| Insertion delay | 3.5 ns | 2.905 ns slow, 1.355 ns fast, in every mode (own report) | the same (own report) |
+| Skew per domain and shift group | 0.6 ns | func domain 0.475 ns; shift groups at most 0.454 ns; capture 0.475 ns, at the slow corner (own report) | the same (own report) |
+| Hold buffers | under 8% of cell area, every mode | 581 buffers, 1.47% (own report, scan delay cells counted) | the same |
+| Static IR drop, functional (march against a DUT failing every read) | 2% at 1.25 times the workload power | 0.438% (5.25 mV, VDD) at 1.25 times; sign-off 0.350% at the workload power (hand-off IR report) | 0.438% (5.25 mV, VDD); sign-off 0.350% |
+| Static IR drop, shift (random fill) | as above | 0.319% (3.82 mV, VDD) at 1.25 times; sign-off 0.255% at the workload power (hand-off IR report) | 0.319% (3.82 mV, VDD); sign-off 0.255% |
+| Power | | 129.8 mW (pads 86.2 mW) over the functional march, 75.0 mW (pads 49.8 mW) over a full shift load | 129.8 mW and 75.0 mW |
 | FIFO to fail status | 5 core cycles | 3 register stages (own check) | the same (own check) |
 | Scan shift | every chain of every group | flush passes through 16 chains of 322 to 349, checked against the integration notes, 15,716 shift edges and a capture (own check) | flush passes, the same 16 chains (own check) |
 | Four-state reset | no control output unknown | passes, 8 runs, netlist and RTL (own check) | the same (own check) |
 | Memory self-test on the final netlist | passes | passes with the bench's SRAM models (gatesim) and with the kit's SRAM models (own run) | passes with the bench's and with the kit's SRAM models |
-| Standard cells | about 30,000 | 23,776 synthesized (sign-off's count), 31,455 placed and routed, 319 of them spares | 23,727 synthesized from the patched RTL, 31,455 placed and routed; three spare gates and one spare tie cell now used |
-| Core utilization | 53% at RTL freeze | 53.0% frozen netlist; 55.4% placed (floorplan check), 55.9% routed (sign-off) | 55.9% routed, no cell added |
+| Standard cells | about 30,000 | 23,776 synthesized (sign-off's count), 34,606 placed and routed, 319 of them spares, 2,993 the diodes at the SRAM pins and one an antenna buffer | 23,727 synthesized from the patched RTL, 34,606 placed and routed; three spare gates and one spare tie cell now used |
+| Core utilization | 53% at RTL freeze | 53.0% frozen netlist; 55.4% placed (floorplan check), 56.3% routed (sign-off) | 56.3% routed, no cell added |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% (patched copy) |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; survivor: the ring's new_request held at 1 in the request-data logic, which no pin shows | 30 of 30, 19 of 20, the same survivor; `test=late_latency` kills the mutant that drops `running` (G8 record); `test=error_clear` fails on the RTL without release 1.2's change |
-| Receive reset with a crossing one edge late | `STATUS.FIFO error` kept (interface specification) | fails: 76 of 720 trials of `make fifo-crossing` set the error (`rx_clear` late, 12 to 20 ns of late movement), run on the released FIFO outside sign-off | 720 of 720 trials pass (`make fifo-crossing`, in the ECO's sign-off) |
+| Receive reset with a crossing one edge late | `STATUS.FIFO error` kept (interface specification) | fails: 76 of 720 trials of `make fifo-crossing` set the error (`rx_clear` late, 12 to 20 ns of late movement), run on the released FIFO outside sign-off (G14) | 720 of 720 trials pass (`make fifo-crossing`, in the ECO's sign-off) |
 | Slew, capacitance | Liberty limits | met | met |
 | DRC | no marker | no marker | no marker |
 | LVS | clean | clean | clean |
-| Antennas | none | none (154 diodes) | none (154 diodes, none added) |
-| Metal-only change (release 1.3) | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 and their vias unchanged; 16 nets rerouted against release 1.0.3 (13 touched, 3 neighbours), 3 against release 1.2 |
-| Exact rebuild | | a second build gave the same database, DEF and GDS (runs E3 and E4; D5, D6 and D7 at earlier commits) | the same, for the ECO's database, DEF and GDS (run E4) |
+| Antennas, routes (`check_antennas`) | none | none (3,165 diodes) | none (3,165 diodes, none added) |
+| Antennas on the GDS with the SRAMs' metal and gates (strict copy of the kit's deck) | no ratio over 220, no other marker | no ratio over 220; one `sg13g2_buf_1` input stands at 200.7 from Metal4 up (fixed script run on G17's GDS, see Status) (`make antenna-strict`) | the same |
+| TopMetal2 space beside lines wider than 5 um over a run of more than 50 um (TM2.bR) | 5 um | no place (`make tm2-wide-space`; two places on release 1.0.3, run B2) | no place (two on release 1.3, run B2) |
+| Metal-only change (release 1.3.1) | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; ports, pins, outline, placement, base layers, clock tree, TopMetal1, TopMetal2 and their vias unchanged; 18 nets rerouted against release 1.0.4 (sign-off's count) |
+| Exact rebuild | | up to `5_10_eco2_route`, equal files in G15, E5 and E6; `6_final.odb` and `.def` equal in E10 and G17; the GDS built once (G17) | built once (G17) |
 
 ## Releases
+
+### Releases 1.0.4 and 1.3.1
+
+Release 1.0.4 is release 1.0.3 with a layout that the kit's rules pass where sign-off does not
+look. Release 1.3.1 is release 1.3's ECO, unchanged, on release 1.0.4's database. The RTL, the
+testbench, the constraints and the three ECO patches are release 1.0.3's and release 1.3's.
+
+- Antennas. A stricter copy of the kit's antenna deck, run on the GDS with the SRAMs' own metal
+  and gates (`make antenna-strict`), found three SRAM inputs of release 1.0.3 over the ratio of
+  220 that may stand, which `check_antennas` had passed: `B_ADDR[8]` (271.8) and `A_ADDR[6]`
+  (263.2) of bitmap 2 and `B_BIST_ADDR[0]` of bitmap 0 (247.2), on Metal2 and up (run B2, a
+  rebuild of release 1.0.3 on this project's machine). Release 1.0.4 gives every SRAM input and every gate that an
+  SRAM output drives a diode of its own, 2,993 diodes on 2,952 pins, buffers the SRAM outputs
+  that the diodes' load brings near their capacitance limit (four in release 1.0.4), and puts a
+  `sg13g2_buf_8` in front of an input that two rounds of diodes leave over the rule (one)
+  (plan, Antenna diodes at the SRAMs).
+- TopMetal2 rings. The north and south sides of the two 15 um core rings, on TopMetal2, stood
+  4 um apart over 1,865 and 2,121 um, where the kit's recommended rule TM2.bR wants 5 um beside
+  a line wider than 5 um over a run of more than 50 um. The kit's deck does not mark them; `make
+  tm2-wide-space` does (two places on release 1.0.3's and release 1.3's GDS, run B2). The rings
+  now stand 5 um apart (plan, Core ring and pad connections).
+
+Both are run G17 at commit 2532741: in a fresh clone whose `build/` was seeded with run G15's
+flow stages up to `5_10_eco2_route` (G15 built d81d125 from an empty `build/`; the two commits
+differ only in the antenna stage's script), `make signoff JOBS=8`, `make handoff JOBS=8`, and then
+both `--release` runs side by side, with nothing changed in between. G15's own sign-off failed on
+one open net that its antenna stage left, and G16 repeated that layout (run record). The run record is
+[runs/g17_release.rst](runs/g17_release.rst).
 
 ### Release 1.3
 
@@ -112,7 +148,8 @@ to Via4. [runs/layout_eco.png](runs/layout_eco.png),
 [runs/layout_eco_rx_reset.png](runs/layout_eco_rx_reset.png) show the touched nets of each
 change.
 
-Releases 1.0.3 and 1.3 are run G14 at commit c771f9c: in a fresh clone with an empty `build/`,
+Release 1.3.1 replaces release 1.3 (see Known issues), with the same patches and ECO stages on
+release 1.0.4's database. Releases 1.0.3 and 1.3 are run G14 at commit c771f9c: in a fresh clone with an empty `build/`,
 `make signoff JOBS=8`, `make handoff JOBS=8`, and then both `--release` runs side by side, with
 nothing changed in between. The run record is [runs/g14_release.rst](runs/g14_release.rst).
 
@@ -141,7 +178,8 @@ is 40 ns (interface specification, Scan), to which capture times `pat_data` and 
 [runs/s13_scan_enable.rst](runs/s13_scan_enable.rst) records the design and its trials.
 
 Release 1.0.3 was first released with release 1.1.2 in run G12 at commit 302f06d
-([runs/g12_release.rst](runs/g12_release.rst)); G13 and G14 rebuilt it with the same hashes.
+([runs/g12_release.rst](runs/g12_release.rst)); G13, G14 and B2 rebuilt it with the same hashes.
+Release 1.0.4 replaces it (see Known issues).
 
 ### Release 1.1.2
 
@@ -154,14 +192,32 @@ check out such a commit, link or create an empty `build/`, and run `make signoff
 
 ### Rebuilding the releases exactly
 
-A clean checkout of c771f9c rebuilds releases 1.0.3 and 1.3 exactly: `make signoff JOBS=8` then
-`make handoff JOBS=8`, in a fresh clone with an empty `build/`. Later commits change no stage's
-input, only documents and records. Run G14 and run E4, the development build in another folder of
-this machine (the released chip from an empty `build/` as run E3, and the ECO's stages rebuilt
-since, the last time with c771f9c's stage inputs), gave equal files at all 46 stages that
-`scripts/compare_builds.py` compares:
+Releases 1.0.4 and 1.3.1 are built by `make signoff JOBS=8` then `make handoff JOBS=8` at commit
+2532741. Later commits change no stage's input but `eco/released_bases.txt`, which gained release
+1.0.4's line and only names the ECO's start database in its first stage's log, and otherwise only
+documents and records. Up to `5_10_eco2_route` the stage inputs of 2532741 are those of d81d125,
+and there run G15 (a fresh clone with an empty `build/`) and the development builds E5 and E6
+(the same stage inputs but for comments) gave equal files at every stage compared (`1_synth.v`,
+`2_3_pdn.odb`, `3_4_place.odb`, `4_9_mbist_fast.odb`, `5_1_grt.odb`, `5_2_route.odb`,
+`5_6_eco_route.odb`, `5_10_eco2_route.odb`). The antenna and final stages of 2532741, run alone
+on G15's `5_10_eco2_route` at eight threads (run E10), gave G17's `6_final.odb` and `6_final.def`.
+The GDS files and the ECO's stages were built once at these inputs, in G17.
 
-| File | sha256 (runs G14 and E4) |
+| File | sha256 (run G17) |
+|---|---|
+| `build/flow/6_final.odb` (release 1.0.4) | `7254adf7a435100d9196883b57284ab882f03f36722d61d6b6ce47adb7bac44b` (also E10) |
+| `build/flow/6_final.def` | `d45f4e66c7fdac93f46f0e3628f680e56758d7fba428c12f8fb677c4753b96bd` (also E10) |
+| `build/flow/6_final.gds` | `0f593df73514cfe0fc5a2d836d351391874696f4828cbf652c14f8c2a236aec2` |
+| `build/eco/7_final.odb` (release 1.3.1) | `719ae6af1c6d660588cd4f622d0bd06393ee985932df6014a077b29c9a8a694f` |
+| `build/eco/7_final.def` | `31e96de9b806e7caec0554669a879d1dc066f820cd5868caa330138f58cf0342` |
+| `build/eco/7_final.gds` | `16413e4ae019667a0c5f6fdeab3aab0eb8a050e66bd7e0dea1df6a1b8b740f08` |
+
+Releases 1.0.3 and 1.3 stay rebuildable at any commit from c771f9c to 75788e5, as runs G14 and
+E4 built them: check out such a commit, link or create an empty `build/`, and run `make signoff
+JOBS=8` then `make handoff JOBS=8`. Run B2, a fresh clone of 75788e5 built here with `make gds
+eco-gds JOBS=8`, gave all six of G14's files (a third machine of the project's kind):
+
+| File | sha256 (runs G14, E4 and B2) |
 |---|---|
 | `build/flow/6_final.odb` (release 1.0.3) | `68c65ecf2a54988b5fc55caedd71d35029c1701cbbd28074bb8d8dcd0d309c75` |
 | `build/flow/6_final.def` | `f2268cb8b3eeb293fe6ef01359be516fba1f2c0f1961f42292d98980da371c77` |
@@ -170,8 +226,8 @@ since, the last time with c771f9c's stage inputs), gave equal files at all 46 st
 | `build/eco/7_final.def` | `975db7924e51a36e30dc9abbe6f4bfd6c02c4bcc7e9b173238f5478c863e3218` |
 | `build/eco/7_final.gds` | `6b0e72ac209954a79b5f4490160ed19e8416f96883ed399879dffbc263515c59` |
 
-Release 1.0.3's three files have the hashes of runs G10 to G14, D5, D6 and D7 (two machines of
-the project's kind). Release 1.3's second ECO stage gives release 1.2's final database,
+Release 1.0.3's three files have the hashes of runs G10 to G14, D5, D6, D7 and B2. Release 1.3's
+second ECO stage gives release 1.2's final database,
 `39fa4bf30f50e8814ec67f2ab31caff311efb59514de4d306d89c8e2f15caf6a` (runs G13, E3 and G14), with
 DEF `b47bd279…` and GDS `36cea375…` (G13). Its first stage gives release 1.1.2's final database,
 `e57daa2f1b076308a20da622b62c43bc6bddf15485d2ad895f61bb072c5ba5eb`, with DEF `437721ea…` and
@@ -183,10 +239,14 @@ every stage's stamp, and other counts were not tried.
 
 The ECO starts from whatever `build/flow/6_final.odb` the build holds. Its first stage,
 `7_1_connect`, logs the sha256 of that database and names the release whose final database it is,
-from `eco/released_bases.txt` (releases 1.0.1, 1.0.2 and 1.0.3), or says that it is none.
-`make signoff` repeats the line at the end of its summary. In G14 it read:
+from `eco/released_bases.txt` (releases 1.0.1 to 1.0.4), or says that it is none. `make
+signoff` repeats the line at the end of its summary. G17 ran before release 1.0.4's line was
+added, and read:
 
-    ECO start database build/flow/6_final.odb sha256 68c65ecf2a54988b5fc55caedd71d35029c1701cbbd28074bb8d8dcd0d309c75: the released base of release 1.0.3 (first built in run D4 at commit f58967f)
+    ECO start database build/flow/6_final.odb sha256 7254adf7a435100d9196883b57284ab882f03f36722d61d6b6ce47adb7bac44b: NOT a released base (recorded: 1.0.1, 1.0.2, 1.0.3); the ECO is metal-only against this database only, not against a released chip's masks
+
+With that line a rebuild of release 1.0.4 names it as the released base of release 1.0.4, first
+built in run E10 at commit 2532741 (its antenna and final stages, on G15's earlier stages).
 
 Release 1.0.2 and release 1.1.1 stay rebuildable at 9450b9a, as run G9 built them, and at any later
 commit before 5108db3: run B1, a fresh clone of 87c06f5, rebuilt release 1.0.2's final database
@@ -230,6 +290,18 @@ A metal-only respin of release 1.1's or 1.0.1's masks must start from G7's own f
 repository does not hold (it commits no database); placed at `build/flow/6_final.odb`, the ECO's
 first stage names it as release 1.0.1's base.
 
+## Known issues
+
+Faults that break the kit's rules though sign-off does not show them, by their sign-off names.
+
+| Item | Releases | Figure | State |
+|---|---|---|---|
+| `ovada:antenna`, `ovada_eco:antenna` on the GDS with the SRAMs' own metal and gates | 1.0.3 and 1.3 (G14) | three SRAM inputs over 220 on the strict copy of the kit's antenna deck: bitmap 2 `B_ADDR[8]` 271.8 and `A_ADDR[6]` 263.2, bitmap 0 `B_BIST_ADDR[0]` 247.2, Metal2 and up (run B2, release 1.0.3's GDS) | mended in releases 1.0.4 and 1.3.1 by diodes at every SRAM pin; on both GDS files of run G17 no ratio over 220 |
+| `ovada_eco:drc:rule/TM2.bR`, and the same on `ovada` | 1.0.3 and 1.3 (G14) | 2 places, the 4 um gaps between the TopMetal2 ring sides on the north and south edges, at (1531.47, 343.88) and (1403.52, 2460.88) (`make tm2-wide-space`, run B2, both GDS files) | mended in releases 1.0.4 and 1.3.1: the rings stand 5 um apart; no place on either GDS of run G17 |
+
+Releases 1.0.3 and 1.3 stay rebuildable as they were released (see Rebuilding the releases
+exactly), with these faults.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -239,7 +311,7 @@ first stage names it as release 1.0.1's base.
 | `model/` | Python reference model, with a release setting, and the generator of `tests/cases/` |
 | `tests/cases/` | generated bench cases (ring programs, DUT faults, expected vectors and read-back) |
 | `flow/` | ORFS synthesis settings, the SDC for all four modes, our OpenROAD stages, the GDS scripts |
-| `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, scan-enable paths, hold buffers, filled rows, the receive FIFO's crossing testbench of release 1.3), the static-pin report, and the stage-by-stage comparison of two builds |
+| `scripts/` | the project's own checks (floorplan, resets, scan flush, self-test with the kit's SRAM models, four-state reset, FIFO latency, clock tree, scan-in hold, scan-enable paths, hold buffers, filled rows, the receive FIFO's crossing testbench of release 1.3, the strict antenna deck on the GDS, TopMetal2 space beside wide lines), the static-pin report, and the stage-by-stage comparison of two builds |
 | `eco/` | the ECO of release 1.3: the patches of releases 1.1, 1.2 and 1.3 (RTL, cases, the chip's testbench and the receive FIFO's own testbench), the ECO's stages, their net finders, the record of released bases and the check of the start database, touched-path report, layer comparison and pictures |
 | `signoff/` | sign-off configurations of the released chip and of release 1.3, their mode-11 equivalence configurations, the specification's locked limits |
 | `doc/` | plan, interface specification, integration notes, design review |
@@ -279,6 +351,8 @@ PDK in `$PDK_ROOT`. `build/` holds every result and can be removed at any time.
 | `make eco-picture` | the touched nets of each change of the ECO, `runs/layout_eco.png` (release 1.1), `runs/layout_eco_fifo.png` (release 1.2) and `runs/layout_eco_rx_reset.png` (release 1.3) |
 | `make spares-report` | the table of spare cells from the final database, into `build/flow/spares.rst` |
 | `make row-fill-check` | the rows of a database (`CHECK_ODB`) filled edge to edge, as the flow stages check them |
+| `make antenna-strict` | antennas on a GDS (`CHECK_GDS`) with the SRAMs' own metal and gates, by a stricter copy of the kit's antenna deck written at run time (`scripts/antenna_strict.py`); fails on a ratio over 220 or a marker of another antenna rule |
+| `make tm2-wide-space` | TopMetal2 space beside lines wider than 5 um (the kit's recommended rule TM2.bR) on a GDS (`CHECK_GDS`), `scripts/tm2_wide_space.py` |
 | `make cases` | regenerates `tests/cases/` from the reference model; `python3 model/gen_cases.py --release 1.1 --output DIR` writes release 1.1's cases, which the ECO's copy must equal (releases 1.2 and 1.3 change no case) |
 
 Each flow stage is redone when the content of its inputs changes, not their dates. The thread
